@@ -141,12 +141,28 @@ $(BUILD)/7_route.odb: $(STAMPS)/route.md5
 
 route: $(BUILD)/7_route.odb
 
-$(BUILD)/6_final.odb: $(BUILD)/7_route.odb flow/finish.tcl
-	$(call stage,flow/finish.tcl,ODB_IN=$< ODB_OUT=$@)
+# The ECO stage repairs what extraction shows on the routed database; it passes the database on
+# unchanged when setup and hold are within their margins.
+$(STAMPS)/eco.md5: $(BUILD)/7_route.odb FORCE
+	$(call stamp,$< flow/eco.tcl flow/setup.tcl $(FUNC_SDC),)
 
-finish: $(BUILD)/6_final.odb
+$(BUILD)/7_2_eco.odb: $(STAMPS)/eco.md5
+	$(call stage,flow/eco.tcl,ODB_IN=$(BUILD)/7_route.odb SPEF=$(BUILD)/7_route.spef SDC=$(FUNC_SDC) ODB_OUT=$@)
 
-.PHONY: stitch cts route finish
+eco: $(BUILD)/7_2_eco.odb
+
+$(STAMPS)/finish.md5: $(BUILD)/7_2_eco.odb FORCE
+	$(call stamp,$< flow/finish.tcl flow/setup.tcl views/sram_1w1r_64x64.lef,)
+
+$(BUILD)/6_final.odb: $(STAMPS)/finish.md5
+	$(call stage,flow/finish.tcl,ODB_IN=$(BUILD)/7_2_eco.odb ODB_OUT=$@)
+
+$(REPORTS)/final.png: $(BUILD)/6_final.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen ODB_IN=$< IMAGE=$@ timeout 300 openroad -no_init -gui flow/image.tcl > $(LOGS)/6_image.log 2>&1
+
+finish: $(BUILD)/6_final.odb $(REPORTS)/final.png
+
+.PHONY: stitch cts route eco finish
 
 # checks
 check-floorplan: $(BUILD)/5_place.odb
@@ -195,3 +211,42 @@ check-reset-x:
 ci: ci-function ci-flow ci-early check-reset-x
 
 .PHONY: ci ci-function ci-early check-reset-x
+
+# sign-off of the final layout, every group in both modes
+signoff-run: finish
+	signoff run signoff/koel_dbf.toml --out build/signoff/full -j $(SIGNOFF_JOBS)
+
+# Own checks of the final layout, for what sign-off does not measure. Each script is also run on its
+# bad input here, and must reject it.
+FINAL_CHECKS := $(BUILD)/final_checks
+SCAN_CHAINS := $(REPORTS)/scan_chains.rpt
+
+scan-sim: finish
+	ODB=$(BUILD)/6_final.odb CHAINS=$(SCAN_CHAINS) WORK=$(FINAL_CHECKS)/scan_sim THREADS=$(THREADS) \
+	  scripts/scan_shift_sim.sh 2>&1 | tee $(LOGS)/scan_sim.log
+
+scan-sim-bad: finish
+	! BREAK_CHAIN=5 ODB=$(BUILD)/6_final.odb CHAINS=$(SCAN_CHAINS) WORK=$(FINAL_CHECKS)/scan_sim_break5 \
+	  THREADS=$(THREADS) scripts/scan_shift_sim.sh 2>&1 | tee $(LOGS)/scan_sim_break5.log
+	@echo "scan_shift_sim rejected the broken chain"
+
+reset-x-final: finish
+	scripts/check_reset_x.sh --netlist $(BUILD)/6_final.v 2>&1 | tee $(LOGS)/reset_x_final.log
+
+final-report: finish
+	@mkdir -p $(FINAL_CHECKS)
+	ODB_IN=$(BUILD)/6_final.odb openroad -no_init -exit scripts/vt_share.tcl 2>&1 | tee $(FINAL_CHECKS)/vt_share.log
+	ODB_IN=$(BUILD)/6_final.odb STAGE=final openroad -no_init -exit scripts/utilization.tcl 2>&1 | tee $(FINAL_CHECKS)/utilization.log
+	ODB_IN=$(BUILD)/6_final.odb SPEF=$(BUILD)/7_2_eco.spef openroad -no_init -exit scripts/tree_report.tcl 2>&1 \
+	  | tee $(FINAL_CHECKS)/tree_report.log
+	for corner in ss ff; do \
+	  ODB_IN=$(BUILD)/6_final.odb SPEF=$(BUILD)/7_2_eco.spef CORNER=$$corner openroad -no_init -exit \
+	    scripts/port_skew.tcl 2>&1 | tee $(FINAL_CHECKS)/port_skew_$$corner.log; \
+	done
+
+# Every result from the committed files: the layout, its own checks and the full sign-off run. The
+# command runs last, so that the own checks' reports are in place when it is read.
+signoff: scan-sim scan-sim-bad reset-x-final final-report
+	$(MAKE) --no-print-directory signoff-run
+
+.PHONY: signoff signoff-run scan-sim scan-sim-bad reset-x-final final-report

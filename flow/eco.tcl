@@ -38,6 +38,7 @@ close $summary
 if {$shortfall <= 0.0} {
   puts "eco: setup and hold within their margins, the database is passed on unchanged"
   write_db $::env(ODB_OUT)
+  file copy -force $::env(SPEF) [file rootname $::env(ODB_OUT)].spef
   exit
 }
 

@@ -39,12 +39,15 @@ done
 # netlist
 # With BREAK_CHAIN, the chain's last register takes its scan input from the chain's first scan input,
 # so the chain is one stage long in the copy.
-first_last=$(awk -v chain="${BREAK_CHAIN:-none}" '$1 == chain {print $4, $6}' "$CHAINS")
+# Register names keep their backslashes, so they go into the script braced, one to a line.
+first=$(awk -v chain="${BREAK_CHAIN:-none}" '$1 == chain {print $4}' "$CHAINS")
+last=$(awk -v chain="${BREAK_CHAIN:-none}" '$1 == chain {print $6}' "$CHAINS")
 cat > "$work/netlist.tcl" << EOF
 read_db {$ODB}
 set block [ord::get_db_block]
 if {{${BREAK_CHAIN:-}} ne {}} {
-  lassign {$first_last} first last
+  set first {$first}
+  set last {$last}
   set first_inst [\$block findInst \$first]
   set last_inst [\$block findInst \$last]
   if {\$first_inst eq "NULL" || \$last_inst eq "NULL"} {

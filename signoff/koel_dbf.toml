@@ -30,3 +30,39 @@ reason = "scan chains are stitched by location after placement"
 
 [power]
 workload = "test=workload"
+
+# With one engine the first beam of a beat is 0 or 2, so two bits of the index are tied low.
+[[allow]]
+what = "constant_output"
+names = ["bm_index[0]", "bm_index[2]"]
+reason = "bm_index keeps the two-engine width; with N_ENGINES = 1 the first beam of a beat is 0 or 2, so bits 0 and 2 are always 0"
+
+# Crossings, first the register side's watch on the core reset, which samples it as data.
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n"]
+to = ["u_sync_core_reset.sync_first"]
+reason = "the register side forgets the beam sets it has learned while the core is in reset, and takes rst_core_n as a level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "asynchronous resets, asserted at once and released through the two-flop reset synchronizers u_reset_core, u_reset_reg and u_reset_bridge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.request", "u_reg_bridge.acknowledge"]
+reason = "four-phase handshake of the register bridge, each level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.access_address", "u_reg_bridge.access_wdata", "u_reg_bridge.access_write"]
+gated_by = ["u_reg_bridge.request"]
+reason = "address, data and direction of a register access are loaded before the request rises and held until the acknowledge returns, and the core acts on them only with the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.response"]
+gated_by = ["u_reg_bridge.acknowledge"]
+reason = "read data is loaded before the acknowledge rises and held until the request falls, and the register side takes it only with the synchronized acknowledge"
