@@ -214,7 +214,7 @@ ci: ci-function ci-flow ci-early check-reset-x
 
 # sign-off of the final layout, every group in both modes
 signoff-run: finish
-	signoff run signoff/koel_dbf.toml --out build/signoff/full -j $(SIGNOFF_JOBS)
+	signoff run signoff/koel_dbf.toml -D variant=$(VARIANT) --out build/signoff/$(VARIANT) -j $(SIGNOFF_JOBS)
 
 # Own checks of the final layout, for what sign-off does not measure. Each script is also run on its
 # bad input here, and must reject it.

@@ -86,9 +86,10 @@ module loop_estimator (
   // enters the pipeline is always in place 1.
   logic [11:0] reference_i;
   logic [11:0] reference_q;
-  logic [11:0] copy_i [1:7];
-  logic [11:0] copy_q [1:7];
-  logic [1:0]  copy_quadrant [1:7];
+  // Packed, so that synthesis keeps them as registers with the RTL's bit names rather than a memory.
+  logic [7:1][11:0] copy_i;
+  logic [7:1][11:0] copy_q;
+  logic [7:1][1:0]  copy_quadrant;
 
   always_ff @(posedge clk_update) begin
     if (update_start) begin
@@ -253,8 +254,8 @@ module loop_estimator (
   assign stall_next = step_zero & error_large_step;
 
   // staging: results shift in at place 7 and lane k is in place k after the last one
-  logic [23:0] staged_value [1:7];
-  logic        staged_stall [1:7];
+  logic [7:1][23:0] staged_value;
+  logic [7:1]       staged_stall;
 
   always_ff @(posedge clk_update) begin
     staged_value[7] <= {updated_q, updated_i};

@@ -3,10 +3,13 @@ include = "signoff/koel_dbf.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/base/synth.v"
-odb = "build/flow/base/6_final.odb"
-gds = "build/flow/base/6_final.gds"
+synth = "build/flow/$variant/synth.v"
+odb = "build/flow/$variant/6_final.odb"
+gds = "build/flow/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
