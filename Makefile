@@ -174,7 +174,9 @@ check-floorplan: $(BUILD)/5_place.odb
 check-floorplan-bad: $(BUILD)/5_place.odb
 	ODB_IN=$< ODB_OUT=$(BUILD)/bad_floorplan.odb $(OPENROAD) tests/cases/bad_floorplan.tcl
 	! ODB_IN=$(BUILD)/bad_floorplan.odb FLOORPLAN_REPORT=$(REPORTS)/floorplan.rpt SCAN_REPORT=$(REPORTS)/scan_swap.rpt \
-	  $(OPENROAD) scripts/check_floorplan.tcl
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1
+	grep -q "FAIL: frozen outline changed" $(LOGS)/check_floorplan_bad.log
+	grep -q "FAIL: macro .*not flush with the north core edge" $(LOGS)/check_floorplan_bad.log
 	! ODB_IN=$< FLOORPLAN_REPORT=$(BUILD)/missing.rpt SCAN_REPORT=$(REPORTS)/scan_swap.rpt \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 	@echo "check_floorplan rejected both bad inputs"

@@ -51,6 +51,14 @@ set reported_height [report_value $floorplan core_height_um $::env(FLOORPLAN_REP
 if {abs($core_width - $reported_width) > 0.001 || abs($core_height - $reported_height) > 0.001} {
   fail "core is $core_width x $core_height um, the floorplan report says $reported_width x $reported_height"
 }
+# The outline was frozen with the RTL, so a later netlist must fit it rather than move it.
+set frozen_die {298.080 79.920}
+set frozen_core {2.160 2.160 295.920 77.760}
+set die_size [list [format %.3f [um [$die dx]]] [format %.3f [um [$die dy]]]]
+set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {format %.3f [um $value]}]
+if {$die_size ne $frozen_die || $core_box ne $frozen_core} {
+  fail "frozen outline changed: die $die_size, core $core_box, frozen die $frozen_die, core $frozen_core"
+}
 set logic_area [report_value $floorplan logic_area_um2 $::env(FLOORPLAN_REPORT)]
 set macro_area [report_value $floorplan macro_area_um2 $::env(FLOORPLAN_REPORT)]
 set utilization [expr {100.0 * ($logic_area + $macro_area) / ($core_width * $core_height)}]

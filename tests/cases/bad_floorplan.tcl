@@ -4,6 +4,10 @@ read_db $::env(ODB_IN)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# the die grows by one lane step
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + round(0.432 * $dbu)}] [$die yMax]]
+
 # lane 2's macro drops off the north edge, lane 5's turns its pins away from its logic
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sram_1w1r_64x64"} {
