@@ -4,7 +4,7 @@ Koel-DBF runs
 One row per flow run that decided something. Slack is at SS (0.63 V, 100 C) with 5% derates and 30 ps
 of setup uncertainty. Placement runs use estimated wires and ideal clocks. Area is the synthesized
 standard-cell area plus the eight SRAMs, whose views are estimates. Hold is measured from the clock tree on, overflow and DRC
-after routing, which no run of the committed netlist has reached yet.
+after routing.
 
 ==== ========= ============ =========== ========= ======== ===== ======== ===== ========================
 Run  Commit    N_ENGINES    Stage       WNS (ps)  TNS (ps) Hold  Overflow DRC   Area (um2)
@@ -15,7 +15,9 @@ r03  7147919   1            placement   0 (+1.4)  0        n/m   n/m      n/m   
 r04  d736183   1            placement   0 (+61.5) 0        n/m   n/m      n/m   10,223 (core 293.8 x 75.6)
 r05  d736183   1            clock tree  0 (+11.3) 0        +8.5  n/m      n/m   10,223, stopped in shift repair
 r06  fb935d3   1            clock tree  0 (+12.5) 0        +9.9  n/m      n/m   10,223 synthesized
+r07  77277c2   1            global rt.  0 (+5.2)  0        +7.3  0        n/m   10,223, stopped in detailed route
+r07  c540c7f   1            clock tree  0 (+23.5) 0        +9.6  n/m      n/m   10,257 synthesized
 ==== ========= ============ =========== ========= ======== ===== ======== ===== ========================
 
 n/m: not measured at that stage. Records: ``r01_engines.rst``, ``r02_scan_enable.rst``, ``r03_one_engine.rst``, ``r04_lvt.rst``, ``r05_clock_tree.rst``,
-``r06_clock_tree.rst``.
+``r06_clock_tree.rst``, ``r07_register_names.rst``.
