@@ -248,9 +248,11 @@ proc pad {inst delay} {
   lassign [$inst getLocation] x y
   set location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
   set cells [concat [lrepeat [lindex $best 0] $long] [lrepeat [lindex $best 1] $short]]
+  # The nets are named apart from the buffers: with equal names, read_spef took a net's nodes in
+  # coupling entries for pins of the buffer and dropped those capacitances.
   foreach cell $cells {
     insert_buffer -load_pins [input_pin $inst] -buffer_cell $cell -location $location \
-      -buffer_name clkpad_$::pad_count -net_name clkpad_$::pad_count
+      -buffer_name clkpad_$::pad_count -net_name clkpad_net_$::pad_count
     incr ::pad_count
   }
 }

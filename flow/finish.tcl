@@ -10,7 +10,9 @@ set final [file rootname $::env(ODB_OUT)]
 # filler
 # Only the plain fillers: the DECAP cells carry M1 shapes of their own, which the routed M1 and V1
 # around them were not drawn against.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each flavour fills beside its own cells, since the rows' implant follows the cell next to the gap.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 
 # checks

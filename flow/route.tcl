@@ -36,7 +36,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 8
+# Detailed routing took about 7 ps of hold from the fast corner (+8.0 ps at global route, +1.3 ps
+# routed, run r08), so hold is repaired here with twice that margin.
+repair_timing -hold -hold_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/congestion_repair_timing.rpt
