@@ -32,15 +32,20 @@ proc slack_summary {file stage} {
   }
   return $shortfall
 }
+# Slew and capacitance are counted with scan_en free, so that its own tree is judged too.
+proc electrical_violations {} {
+  unset_case_analysis [get_ports scan_en]
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set_case_analysis 0 [get_ports scan_en]
+  return $count
+}
+
 set summary [open $reports_dir/eco_summary.rpt w]
 set shortfall [slack_summary $summary before]
+set electrical [electrical_violations]
+puts $summary "before slew_and_capacitance_violations $electrical"
 close $summary
-if {$shortfall <= 0.0} {
-  puts "eco: setup and hold within their margins, the database is passed on unchanged"
-  write_db $::env(ODB_OUT)
-  file copy -force $::env(SPEF) [file rootname $::env(ODB_OUT)].spef
-  exit
-}
+puts [format "eco: %.1f ps short of the margins, %d slew and capacitance violations" $shortfall $electrical]
 
 # pins of every net, to find the nets that the repair changes
 proc net_pins {} {
@@ -69,10 +74,14 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked [$inst getName]
+    set start_master([$inst getName]) [[$inst getMaster] getName]
   }
 }
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
+# Extraction gave the scan enable's tree up to 0.34 ns of slew at FF against 0.32 (run r08), past what
+# the global-route estimates had shown, so slew is repaired here with a margin.
+repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
@@ -88,19 +97,58 @@ foreach name $locked {
 # The wires of every net whose pins changed, were resized or moved are removed, so that the
 # detailed router connects them afresh.
 set after [net_pins]
-set rerouted 0
+set changed {}
 foreach net [$block getNets] {
   set name [$net getName]
   if {[$net isSpecial] || ([dict exists $before $name] && [dict get $before $name] eq [dict get $after $name])} {
     continue
   }
+  lappend changed $net
+}
+
+# A new cell can cover the access point of a neighbour's pin, and the router then stops with DRT-1231
+# on a net that was not touched. The nets of every cell within 1 um of a new or resized one are rerouted
+# as well.
+set halo [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+set boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && (![info exists start_master($name)]
+      || $start_master($name) ne [[$inst getMaster] getName])} {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  foreach area $boxes {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend changed $net
+        }
+      }
+      break
+    }
+  }
+}
+if {[llength $changed] == 0} {
+  puts "eco: the repairs changed nothing, the database is passed on unchanged"
+  write_db $::env(ODB_OUT)
+  file copy -force $::env(SPEF) [file rootname $::env(ODB_OUT)].spef
+  exit
+}
+set changed [lsort -unique $changed]
+foreach net $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  incr rerouted
 }
-puts "eco: $rerouted nets to reroute"
+puts "eco: [llength $boxes] new or resized cells, [llength $changed] nets to reroute"
 global_route -end_incremental -congestion_report_file $reports_dir/congestion_eco.rpt
 
 detailed_route -output_drc $reports_dir/eco_drc.rpt -verbose 1
@@ -120,6 +168,7 @@ foreach scene {ss ff} {
 }
 set summary [open $reports_dir/eco_summary.rpt a]
 slack_summary $summary after
+puts $summary "after slew_and_capacitance_violations [electrical_violations]"
 close $summary
 utl::redirectFileBegin $reports_dir/eco_timing.rpt
 foreach scene {ss ff} {
