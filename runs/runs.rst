@@ -17,7 +17,9 @@ r05  d736183   1            clock tree  0 (+11.3) 0        +8.5  n/m      n/m   
 r06  fb935d3   1            clock tree  0 (+12.5) 0        +9.9  n/m      n/m   10,223 synthesized
 r07  77277c2   1            global rt.  0 (+5.2)  0        +7.3  0        n/m   10,223, stopped in detailed route
 r07  c540c7f   1            clock tree  0 (+23.5) 0        +9.6  n/m      n/m   10,257 synthesized
+r08  c540c7f   1            GDS         0 (+31.7) 0        -4.6  0        165   8,814 placed (sign-off)
 ==== ========= ============ =========== ========= ======== ===== ======== ===== ========================
 
 n/m: not measured at that stage. Records: ``r01_engines.rst``, ``r02_scan_enable.rst``, ``r03_one_engine.rst``, ``r04_lvt.rst``, ``r05_clock_tree.rst``,
-``r06_clock_tree.rst``, ``r07_register_names.rst``.
+``r06_clock_tree.rst``, ``r07_register_names.rst``, ``r08_first_signoff.rst``. From r08 on, WNS, hold
+and DRC are sign-off's (hold at FF, DRC markers of rules that stock blocks do not break).
