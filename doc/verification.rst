@@ -36,11 +36,16 @@ and the loop run ``FIGURE loop_latency_cycles 16``. The eight runs take about 1 
 Sign-off function checks
 ------------------------
 
-Run ``r04-function`` (``signoff run signoff/koel_dbf.toml --only lock,design,bench,coverage,mutants``) on
-commit 942e423 passed every check: lines 100%, branches 98.5%, mutants 29 of 30 over all modules and 19 of
-20 in control logic. Gate-level simulation passed on the synthesized two-engine netlist of commit 1c2dd01, from
-three random starts and from all ones, and has not been repeated since. It has not
-run on a final netlist, because no routed layout exists yet.
+The function checks of the full sign-off run r08 (commit c540c7f) passed: lines 100%, branches 98.5%,
+mutants 29 of 30 over all modules and 19 of 20 in control logic. Gate-level simulation did not run in r08,
+because the final netlist did not read (its clock padding nets bore their buffers' names). Run r09 is the
+first with a readable final netlist.
+
+Crossings are listed in the sign-off configuration: the two resets (reset scheme, functional mode), the
+register side's synchronizer on ``rst_core_n``, the bridge's request and acknowledge (two-flop
+synchronizers), and the bridge's address, data and read data (held data, qualified by those
+synchronizers). ``structure``, ``crossings``, ``equiv`` and ``rtl`` passed on the stitched database of
+c540c7f. Two outputs are tied and listed: ``bm_index[0]`` and ``bm_index[2]`` are always 0 with one engine.
 
 The two surviving mutants change nothing that the ports and registers document defines, so no test can
 catch them:

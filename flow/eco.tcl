@@ -151,7 +151,18 @@ foreach net $changed {
 puts "eco: [llength $boxes] new or resized cells, [llength $changed] nets to reroute"
 global_route -end_incremental -congestion_report_file $reports_dir/congestion_eco.rpt
 
-detailed_route -output_drc $reports_dir/eco_drc.rpt -verbose 1
+# DRT-1231 has still stopped the router on a pin next to the rerouted area (run r09). The stage then
+# passes the routed database on without the ECO, and says so in its summary, so that the later stages
+# and sign-off judge what was routed.
+if {[catch {detailed_route -output_drc $reports_dir/eco_drc.rpt -verbose 1} message]} {
+  puts "eco: detailed routing stopped ($message), the routed database is passed on without the ECO"
+  set summary [open $reports_dir/eco_summary.rpt a]
+  puts $summary "not_applied detailed routing stopped: $message"
+  close $summary
+  file copy -force $::env(ODB_IN) $::env(ODB_OUT)
+  file copy -force $::env(SPEF) [file rootname $::env(ODB_OUT)].spef
+  exit
+}
 if {![design_is_routed]} {
   error "the ECO left unrouted nets"
 }
