@@ -65,17 +65,23 @@ These cover what the sign-off command does not measure. Each fails on the bad in
 ======================= =========================================== ======================================= ========================
 Script                  Checks                                      Bad input                               Last result
 ======================= =========================================== ======================================= ========================
-check_reset_x.sh        no control output X or Z after reset,       ``tests/cases/bad_reset_x.v`` (37 X     PASS on the RTL
-                        Icarus, four-state, RTL or a netlist        samples)
-vt_share.tcl            SLVT at most 25% of cells                   ``tests/cases/bad_vt_share.v`` (75%)    PASS, 0.0%, r04
-utilization.tcl         44 to 48% at floorplan and placement        ``tests/cases/bad_utilization.def``     PASS, 46.69%, r04
-tree_report.tcl         every adder-tree level closes at SS, wire   ``tests/cases/bad_tree_report.v``       PASS, r04
+check_reset_x.sh        no control output X or Z after reset,       ``tests/cases/bad_reset_x.v`` (37 X     PASS on the RTL; FAIL on the
+                        Icarus, four-state, RTL or a netlist        samples)                                final netlist, r09
+vt_share.tcl            SLVT at most 25% of cells                   ``tests/cases/bad_vt_share.v`` (75%)    PASS, 2.1%, r09
+utilization.tcl         44 to 48% at floorplan and placement        ``tests/cases/bad_utilization.def``     49.07% final, r09
+tree_report.tcl         every adder-tree level closes at SS, wire   ``tests/cases/bad_tree_report.v``       PASS, r09
                         and cell delay apart
-port_skew.tcl           port registers within 30 ps of their mean   ``tests/cases/bad_port_skew.v``         PASS, 6.6 ps, r06
-check_floorplan.tcl     outline, macros, keep-outs, pins, layers,   ``tests/cases/bad_floorplan.tcl``       PASS in CI
-                        scan flops
-scan_shift_sim.sh       a pattern through every chain               not shown yet                           not run
+port_skew.tcl           port registers within 30 ps of their mean   ``tests/cases/bad_port_skew.v``         PASS, 5.8 ps, r09
+check_floorplan.tcl     frozen outline, macros, keep-outs, pins,    ``tests/cases/bad_floorplan.tcl``       PASS in CI
+                        layers, scan flops
+scan_shift_sim.sh       a pattern through every chain               chain 5 broken in a copy (63 of 129     PASS, 17 chains, r09
+                        at the final netlist, Verilator             bits wrong)
 ======================= =========================================== ======================================= ========================
+
+On the final netlist of r09 the four-state check fails only on ``scan_out[15:0]``, which after stitching
+follow datapath flip-flops with no reset. The bench makes the same mistake: it requires ``scan_out`` to be 0
+in the functional mode, which the interface promises only until the chains are stitched, so every bench run
+fails on the final netlist at cycle 77. Both are listed misses.
 
 The four-state check failed once on the two-engine netlist, where ``block_count`` had no reset and its
 mapped logic kept an unknown state. The register now resets synchronously.
@@ -89,3 +95,5 @@ Known weaknesses
   settle (``model/convergence.py``).
 - A core-side write in flight when ``rst_reg_n`` falls takes effect once or not at all.
 - The SRAM views are the project's estimates, not a characterized memory.
+- The bench and the four-state check treat ``scan_out`` as a functional output, so neither passes on a
+  stitched netlist (run r09).

@@ -7,9 +7,9 @@ engine) that leave as complex int16, two per 64-bit beat, toward the fronthaul f
 in eight 64x64 two-clock SRAMs, written from a register port on its own 200 MHz clock. The block is
 hardened flat in ASAP7 as `koel_dbf`, for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
 
-![routed koel_dbf, run r08](runs/r08_final.png)
+![routed koel_dbf, run r09](runs/r09_final.png)
 
-The routed design (run r08): a die of 298.08 x 79.92 um, lanes 0 to 7 from west to east with their SRAMs
+The routed design (run r09): a die of 298.08 x 79.92 um, lanes 0 to 7 from west to east with their SRAMs
 along the north edge, the adder tree and the loop in the middle.
 
 **Status: not signed off.** The design is routed to GDS and the whole sign-off has been run on it. What
@@ -20,25 +20,28 @@ items below.
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| clk_core at SS, setup | 1.0 ns, 30 ps uncertainty, 5% OCV | +31.7 ps at SS, sign-off's extraction | c540c7f, r08 | met |
-| Hold at SS and FF | 8 ps uncertainty | -4.6 ps at FF on four scan inputs, +3.2 ps at SS | c540c7f, r08 | open |
-| clk_reg | 5.0 ns, 150 ps setup uncertainty | met in both modes | c540c7f, r08 | met |
-| Scan shift mode | 100 MHz, both clocks | 17 chains; setup +6.5 ns; hold as above; shift simulation passes all chains on the stitched netlist and fails a broken one | c540c7f, r08; 77277c2 stitched | open (hold) |
-| Datapath latency | at most 14 cycles | 13 cycles at the ports | c540c7f, r08 | closed |
-| Loop latency | at most 21 cycles | 16 cycles at the ports | c540c7f, r08 | closed |
-| Throughput | four beams every four cycles | 4 cycles per beam set | c540c7f, r08 | closed |
-| Cells | about 52,000, at most 104,000 | 65,237 after synthesis | c540c7f, r08 | met |
-| Starting utilization | 46% | 46.2% at the floorplan, 49.1% placed with the tree and repairs | c540c7f, r08 | met |
+| clk_core at SS, setup | 1.0 ns, 30 ps uncertainty, 5% OCV | +33.4 ps at SS, sign-off's extraction | 89c3f6f, r09 | met |
+| Hold at SS and FF | 8 ps uncertainty | -3.0 ps at FF on two scan inputs from `scan_in[4]` | 89c3f6f, r09 | open |
+| clk_reg | 5.0 ns, 150 ps setup uncertainty | met in both modes | 89c3f6f, r09 | met |
+| Scan shift mode | 100 MHz, both clocks | 17 chains; setup +6.5 ns; hold as above; the shift simulation passes all chains at the final netlist and fails a broken one | 89c3f6f, r09 | open (hold) |
+| Datapath latency | at most 14 cycles | 13 cycles at the ports | 89c3f6f, r09 | closed |
+| Loop latency | at most 21 cycles | 16 cycles at the ports | 89c3f6f, r09 | closed |
+| Throughput | four beams every four cycles | 4 cycles per beam set | 89c3f6f, r09 | closed |
+| Cells | about 52,000, at most 104,000 | 65,237 after synthesis, 67,467 placed | 89c3f6f, r09 | met |
+| Starting utilization | 46% | 46.2% at the floorplan, 49.1% final | 89c3f6f, r09 | met |
 | Outline | strip of about 4:1 | core 293.76 x 75.6 um (3.9:1), die 298.08 x 79.92 um | c540c7f | frozen |
-| SLVT share | at most 25% of cells | 2.1% | c540c7f, r08 | met |
-| Port-register skew | within 30 ps of the mean | sa_* -4.9 to +6.1 ps, bm_* -2.3 to +4.8 ps at SS | c540c7f, r08 | met |
-| Clock slew | 60 ps | 148.6 ps at TT on two clk_reg pins | c540c7f, r08 | open |
-| Data slew | 0.32 ns | 0.342 ns at FF on the scan enable's tree | c540c7f, r08 | open |
-| DRC | no class beyond a stock block's | 165 markers of M6.W.2 in the power grid | c540c7f, r08 | open |
-| LVS, routing, grid, placement | sign-off's checks | pass | c540c7f, r08 | closed |
-| Static IR drop | 3% per rail, 2 mW per SRAM | not measured: the final netlist of r08 did not read | | open |
-| Tree report | every level inside the 14-cycle bound | four levels, slack from +308.8 ps, wire 24 ps of the worst pair path | c540c7f, r08 | met |
-| Bench, coverage, mutants | sign-off's bars | pass; lines 100%, branches 98.5%, mutants 29 of 30 and 19 of 20 | c540c7f, r08 | closed |
+| SLVT share | at most 25% of cells | 2.1% | 89c3f6f, r09 | met |
+| Port-register skew | within 30 ps of the mean | sa_* -4.9 to +5.8 ps, bm_* -2.4 to +5.2 ps at SS | 89c3f6f, r09 | met |
+| Clock slew | 60 ps | 148.4 ps at TT on two clk_reg pins | 89c3f6f, r09 | open |
+| Data slew | 0.32 ns | 0.383 ns at FF on the scan enable's tree, 101 pins | 89c3f6f, r09 | open |
+| DRC | no class beyond a stock block's | 165 markers of M6.W.2 in the power grid, nothing else beyond the stock markers | 89c3f6f, r09 | open |
+| Equivalence, RTL match, crossings, structure | sign-off's checks | pass on the final netlist | 89c3f6f, r09 | closed |
+| LVS, routing, grid, placement, parasitics | sign-off's checks | pass | 89c3f6f, r09 | closed |
+| Gate-level simulation | the bench on both netlists | passes on the synthesized netlist; fails on the final one at the bench's `scan_out` check | 89c3f6f, r09 | open |
+| Static IR drop, power | 3% per rail, 2 mW per SRAM | not measured: the workload run fails on the final netlist at the same check | 89c3f6f, r09 | open |
+| Four-state reset check | no control output unknown after reset | RTL passes; the final netlist gives X on `scan_out[15:0]` | 89c3f6f, r09 | open |
+| Tree report | every level inside the 14-cycle bound | four levels, slack from +310.9 ps, wire 23 ps of the worst pair path | 89c3f6f, r09 | met |
+| Bench, coverage, mutants | sign-off's bars | pass; lines 100%, branches 98.5%, mutants 29 of 30 and 19 of 20 | 89c3f6f, r09 | closed |
 
 The SRAM views are the project's estimates, and every figure that rests on them (timing into and out of
 the SRAMs, their power and the drop) is an estimate.
@@ -51,9 +54,17 @@ a failing test. The outline was frozen with it: a die of 298.08 x 79.92 um (23,8
 
 ## Open items
 
-Every failing item of the last full run stands in `signoff/pending`. The power-grid DRC markers, the
-clock slew on the register side, hold at FF and data slew on the scan enable are open; run r08 says why
-each failed and what has changed since.
+Every failing item of the last full run (r09) stands in `signoff/pending`, and `runs/r09_signoff.rst`
+gives each figure and cause. In short:
+
+- The power grid's via stacks from M5 to M8 leave M6 pads 1.6 um tall, against the 0.64 um maximum
+  (M6.W.2). The grid is to connect through M7 straps.
+- Hold misses by 3 ps at FF and the scan enable's tree exceeds the slew limit, because the ECO stage's
+  detailed routing stops on DRT-1231 and its repairs are dropped.
+- One leaf of the `clk_reg` tree spans 150 um and gives 148 ps of clock slew at TT.
+- The bench and the four-state check expect `scan_out` to be 0 in the functional mode, which the
+  interface promises only until stitching, so gate-level simulation, power and drop fail on the final
+  netlist.
 
 ## Using it
 
