@@ -14,7 +14,8 @@ along the north edge, the adder tree and the loop in the middle.
 
 **Status: not signed off.** The design is routed to GDS and the whole sign-off has been run on it. What
 still fails stands in `signoff/pending`, a row each with its figure and cause, and is listed under open
-items below.
+items below. The r09 database was built stage by stage with the committed scripts in a side build folder,
+and `make signoff` has not yet been run end to end from a clean checkout.
 
 ## Targets and results
 
