@@ -3,7 +3,8 @@ Koel-DBF design review
 
 The plan was reviewed three times, each time by reviewers who had only the
 requirements and the plan and worked concrete cases through it. The first round found R1 to R7, the second
-S1 to S6 and the third, on the written specification, F1 to F11. Every fix below is in the Koel-DBF
+S1 to S6 and the third, on the written specification, F1 to F11. A fourth review, of one change after RTL
+freeze, found C1 to C4. Every fix below is in the Koel-DBF
 specification and the ports and registers document, and the last column names the bench run
 (``+test=NAME`` of ``tb/koel_dbf_tb.sv``) or the flow run that shows it.
 
@@ -42,8 +43,8 @@ First review
    * - R5
      - A core reset 0.5 ns after the bridge acknowledge clears it, so a read may return 0 or a write be acknowledged twice.
      - medium
-     - Only the register side's reset clears the handshake, and the core   ` acts only outside its reset. Each access completes exactly once.
-     - `reset_core``
+     - Only the register side's reset clears the handshake, and the core acts only outside its reset. Each access completes exactly once.
+     - ``reset_core``
    * - R6
      - Block ends 4 cycles apart overrun the shared estimator.
      - medium
@@ -170,3 +171,47 @@ The third review also examined, and found consistent, the correction and beam wi
 sequence, the accumulator range, beat timing and both latencies, the weight reload with samples four cycles
 apart, the cell and outline estimates, pin counts against the edges, port budgets, the IR budget, the
 numerology, the address map, the reset pipeline, the handshake bound and the set protection across a switch.
+
+Review of the gated scan outputs
+--------------------------------
+
+Once stitched, each ``scan_out`` followed a datapath flip-flop with no reset. In the functional mode it then
+toggled and was unknown after reset, so the bench and the four-state check failed on the final netlist of
+run r09. The change puts an AND of the chain's last stage and ``test_mode`` in front of each ``scan_out``, in
+the stitching script, with the RTL unchanged. It was reviewed against the requirements and the plan alone,
+with the cases below, and accepted with the changes listed. Gating with ``scan_en`` instead was rejected,
+because it would force ``scan_out`` low in capture and put a per-pattern signal on the output path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 37 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A shift with only ``scan_en`` raised sees every ``scan_out`` stuck at 0.
+     - low
+     - Shift and capture hold ``test_mode`` at 1, as the integration notes and the shift constraints already say.
+     - scan shift simulation
+   * - C2
+     - With the gate beside the port, a chain's last flip-flop drives up to 240 um of wire that still toggles in the functional mode.
+     - low
+     - The gate stands beside the chain's last flip-flop and takes the same QN net, so the chain's parity is kept and the long wire is constant in the functional mode.
+     - scan shift simulation
+   * - C3
+     - ``test_mode`` is held constant in both modes, so the repair that leaves such nets alone would not buffer it to the 17 gates.
+     - low
+     - ``test_mode`` is released with ``scan_en`` while the stitching, routing and ECO stages repair slew and capacitance.
+     - sign-off ``electrical``
+   * - C4
+     - A top that leaves ``test_mode`` free sees an arc from it to every ``scan_out``.
+     - low
+     - The integration notes state that ``scan_out`` is 0 while ``test_mode`` is 0 and that ``test_mode`` is static.
+     - none needed
+
+The review also worked through shift on the ``clk_reg`` chain, capture, entry to and exit from test mode,
+reset in test mode, shift-mode timing against the scan outputs' budgets, equivalence (the scan outputs are
+inserted ports) and the crossings, and found them consistent.

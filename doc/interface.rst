@@ -18,7 +18,7 @@ Port                Dir   Width  Clock      Use
 ``scan_en``         in    1                 0 in functional mode
 ``test_mode``       in    1                 0 in functional mode
 ``scan_in``         in    17                chains 0 to 15 on ``clk_core``, chain 16 on ``clk_reg``
-``scan_out``        out   17                0 until the chains are stitched
+``scan_out``        out   17                0 while ``test_mode`` is 0, the chains' last stages in test mode
 ``sa_data``         in    160    clk_core   lane k in [20k+19:20k], I in the low 10 bits, Q in the high 10, two's complement
 ``sa_valid``        in    1      clk_core   sample strobe, one cycle a sample
 ``sa_pilot``        in    1      clk_core   pilot-window flag, read only with ``sa_valid``

@@ -180,6 +180,107 @@ proc distance {inst iterm} {
   return [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
 }
 
+# far registers
+# The tree builder can give one leaf buffer registers far apart. A clk_reg leaf spanned 150 um and gave
+# 148 ps of clock slew at TT (run r09). Registers over 40 um from their leaf buffer get a leaf of their
+# own, fed from the nearest buffer of the same tree and behind the same clock gate, with a repeater
+# halfway when that buffer is over 60 um away.
+proc tree_context {inst} {
+  set gate none
+  set net [[$inst findITerm A] getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [driver_of $net]
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      if {$gate eq "none"} {
+        set gate [$driver getName]
+      }
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  return [list [[lindex [$net getBTerms] 0] getName] $gate]
+}
+proc place_buffer {name location input output} {
+  set inst [odb::dbInst_create $::block [$::db findMaster BUFx8_ASAP7_75t_SL] $name]
+  $inst setLocation {*}[lmap value $location {expr {round($value)}}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+}
+set tree {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+    lappend tree [list $inst [tree_context $inst]]
+  }
+}
+set far_limit [expr {40 * $dbu}]
+set group_limit [expr {30 * $dbu}]
+set repeat_limit [expr {60 * $dbu}]
+set far_count 0
+set far_leaves 0
+foreach entry $tree {
+  lassign $entry leaf context
+  lassign [$leaf getLocation] leaf_x leaf_y
+  set far {}
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]
+        && abs([[$iterm getBBox] xCenter] - $leaf_x) + abs([[$iterm getBBox] yCenter] - $leaf_y) > $far_limit} {
+      lappend far [list [[$iterm getBBox] xCenter] [[$iterm getBBox] yCenter] $iterm]
+    }
+  }
+  while {[llength $far] > 0} {
+    set far [lsort -integer -index 0 $far]
+    lassign [lindex $far 0] first_x first_y
+    set group {}
+    set rest {}
+    foreach sink $far {
+      lassign $sink x y
+      if {abs($x - $first_x) + abs($y - $first_y) <= $group_limit} {
+        lappend group $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    set far $rest
+    set centre_x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group]}]
+    set centre_y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+    set source ""
+    foreach candidate $tree {
+      lassign $candidate inst candidate_context
+      if {$candidate_context ne $context} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set reach [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+      if {$source eq "" || $reach < $best} {
+        set source $inst
+        set best $reach
+      }
+    }
+    set input [[$source findITerm Y] getNet]
+    if {$best > $repeat_limit} {
+      lassign [$source getLocation] x y
+      set middle [odb::dbNet_create $block clkfar_net_${far_leaves}_repeat]
+      place_buffer clkfar_${far_leaves}_repeat [list [expr {($x + $centre_x) / 2.0}] [expr {($y + $centre_y) / 2.0}]] \
+        $input $middle
+      set input $middle
+    }
+    set output [odb::dbNet_create $block clkfar_net_$far_leaves]
+    foreach sink $group {
+      set iterm [lindex $sink 2]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    place_buffer clkfar_$far_leaves [list $centre_x $centre_y] $input $output
+    incr far_leaves
+    incr far_count [llength $group]
+  }
+}
+puts "cts: $far_count far registers moved to $far_leaves leaves of their own"
+
 # registers by clock, with their leaf buffers and branches
 # A branch is the nearest clock gate on the way to the port, or the top buffer of an ungated path.
 set registers [dict create]

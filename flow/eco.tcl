@@ -2,7 +2,12 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $::env(ODB_IN)
+# Detailed routing runs in a session of its own, so that the stage can widen the rerouted area and
+# try again when the router stops.
+set phase [expr {[info exists ::env(ECO_PHASE)] ? $::env(ECO_PHASE) : "repair"}]
+set script [file normalize [info script]]
+
+read_db [expr {$phase eq "route" ? $::env(ECO_GRT_ODB) : $::env(ODB_IN)}]
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_parasitic_estimates
@@ -12,12 +17,14 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}]
 
 set block [ord::get_db_block]
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
 
 # The SPEF is the route stage's, written from the same database, because extracting here would drop
 # the router's patches from the database that this stage writes.
-foreach scene {ss ff} {
-  read_spef -corner $scene $::env(SPEF)
+if {$phase eq "repair"} {
+  foreach scene {ss ff} {
+    read_spef -corner $scene $::env(SPEF)
+  }
 }
 
 proc slack_summary {file stage} {
@@ -32,12 +39,45 @@ proc slack_summary {file stage} {
   }
   return $shortfall
 }
-# Slew and capacitance are counted with scan_en free, so that its own tree is judged too.
+# Slew and capacitance are counted with scan_en and test_mode free, so that their own trees are
+# judged too.
 proc electrical_violations {} {
-  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports {scan_en test_mode}]
   set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
   return $count
+}
+
+# routing phase
+if {$phase eq "route"} {
+  detailed_route -output_drc $reports_dir/eco_drc.rpt -verbose 1
+  if {![design_is_routed]} {
+    error "the ECO left unrouted nets"
+  }
+  check_antennas -report_file $reports_dir/eco_antennas.rpt
+  write_db $::env(ODB_OUT)
+
+  # extracted timing after the ECO
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef [file rootname $::env(ODB_OUT)].spef
+  write_spef $spef
+  foreach scene {ss ff} {
+    read_spef -corner $scene $spef
+  }
+  set summary [open $reports_dir/eco_summary.rpt a]
+  slack_summary $summary after
+  puts $summary "after slew_and_capacitance_violations [electrical_violations]"
+  close $summary
+  utl::redirectFileBegin $reports_dir/eco_timing.rpt
+  foreach scene {ss ff} {
+    report_checks -scenes $scene -path_delay max -group_path_count 5 -format full_clock_expanded \
+      -fields {slew cap fanout} -digits 1
+    report_checks -scenes $scene -path_delay min -group_path_count 5 -format full_clock_expanded \
+      -fields {slew cap fanout} -digits 1
+  }
+  utl::redirectFileEnd
+  exit
 }
 
 set summary [open $reports_dir/eco_summary.rpt w]
@@ -81,7 +121,9 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 # Extraction gave the scan enable's tree up to 0.34 ns of slew at FF against 0.32 (run r08), past what
 # the global-route estimates had shown, so slew is repaired here with a margin.
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 15 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
@@ -151,41 +193,70 @@ foreach net $changed {
 puts "eco: [llength $boxes] new or resized cells, [llength $changed] nets to reroute"
 global_route -end_incremental -congestion_report_file $reports_dir/congestion_eco.rpt
 
-# DRT-1231 has still stopped the router on a pin next to the rerouted area (run r09). The stage then
-# passes the routed database on without the ECO, and says so in its summary, so that the later stages
-# and sign-off judge what was routed.
-if {[catch {detailed_route -output_drc $reports_dir/eco_drc.rpt -verbose 1} message]} {
-  puts "eco: detailed routing stopped ($message), the routed database is passed on without the ECO"
-  set summary [open $reports_dir/eco_summary.rpt a]
-  puts $summary "not_applied detailed routing stopped: $message"
-  close $summary
-  file copy -force $::env(ODB_IN) $::env(ODB_OUT)
-  file copy -force $::env(SPEF) [file rootname $::env(ODB_OUT)].spef
-  exit
+# detailed routing, with retries
+# DRT-1231 (a pin without an access point) stopped the router on a flop next to the rerouted area in
+# run r09, on a net that the repair had not touched. Each retry also reroutes every net of the cells
+# within 1.5 um of the named pin. After the last try the routed database is passed on without the
+# ECO, and the summary says so.
+proc clear_around {inst_name} {
+  set inst [$::block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "the router named $inst_name, which is not in the database"
+  }
+  set halo [expr {round(1.5 * [$::block getDbUnitsPerMicron])}]
+  set area [$inst getBBox]
+  set x0 [expr {[$area xMin] - $halo}]
+  set y0 [expr {[$area yMin] - $halo}]
+  set x1 [expr {[$area xMax] + $halo}]
+  set y1 [expr {[$area yMax] + $halo}]
+  set nets {}
+  foreach other [$::block getInsts] {
+    set box [$other getBBox]
+    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend nets $net
+        }
+      }
+    }
+  }
+  set nets [lsort -unique $nets]
+  global_route -start_incremental
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  return [llength $nets]
 }
-if {![design_is_routed]} {
-  error "the ECO left unrouted nets"
-}
-check_antennas -report_file $reports_dir/eco_antennas.rpt
-write_db $::env(ODB_OUT)
 
-# extracted timing after the ECO
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef [file rootname $::env(ODB_OUT)].spef
-write_spef $spef
-foreach scene {ss ff} {
-  read_spef -corner $scene $spef
+set grt_odb [file rootname $::env(ODB_OUT)]_grt.odb
+set attempts 4
+for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+  write_db $grt_odb
+  set log $reports_dir/eco_route_$attempt.log
+  set failed [catch {
+    exec env ECO_PHASE=route ECO_GRT_ODB=$grt_odb openroad -no_init -threads $::env(THREADS) -exit $script \
+      |& tee $log >@ stdout
+  }]
+  if {!$failed} {
+    file delete $grt_odb
+    exit
+  }
+  set text [read [set channel [open $log]]][close $channel]
+  if {![regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $text -> pin_inst]} {
+    break
+  }
+  puts "eco: try $attempt stopped on DRT-1231 at $pin_inst, [clear_around $pin_inst] nets around it are rerouted"
 }
+file delete $grt_odb
+set attempt [expr {min($attempt, $attempts)}]
+puts "eco: detailed routing failed $attempt times, the routed database is passed on without the ECO"
 set summary [open $reports_dir/eco_summary.rpt a]
-slack_summary $summary after
-puts $summary "after slew_and_capacitance_violations [electrical_violations]"
+puts $summary "not_applied detailed routing failed after $attempt tries, see [file tail $log]"
 close $summary
-utl::redirectFileBegin $reports_dir/eco_timing.rpt
-foreach scene {ss ff} {
-  report_checks -scenes $scene -path_delay max -group_path_count 5 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1
-  report_checks -scenes $scene -path_delay min -group_path_count 5 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1
-}
-utl::redirectFileEnd
+file copy -force $::env(ODB_IN) $::env(ODB_OUT)
+file copy -force $::env(SPEF) [file rootname $::env(ODB_OUT)].spef

@@ -30,7 +30,12 @@ report_worst_slack -min -digits 1
 utl::redirectFileEnd
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
-repair_design
+# Slew and capacitance are repaired with test_mode free as well, and with margins, because extraction
+# gave the scan enable's tree up to 0.38 ns of slew at FF against 0.32 after a repair without them
+# (run r09).
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 15 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/congestion_repair_design.rpt

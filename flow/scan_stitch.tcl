@@ -152,6 +152,15 @@ foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
 if {$scan_enable eq "" || $scan_enable eq "NULL"} {
   error "scan_en has no port buffer"
 }
+# Each chain reaches its scan_out through an AND with test_mode beside its last register, so that
+# scan_out stays low in the functional mode as it was before stitching, and its long wire to the port
+# stays still there.
+set test_mode_loads [[[$block findBTerm test_mode] getNet] getITerms]
+if {[llength $test_mode_loads] != 1} {
+  error "test_mode has no single port buffer"
+}
+set test_mode [[[[lindex $test_mode_loads 0] getInst] findITerm Y] getNet]
+set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
 set link_count 0
 dict for {index members} $chains {
   if {[llength $members] == 0} {
@@ -175,16 +184,21 @@ dict for {index members} $chains {
     }
   }
   set out_net [free_output_port "scan_out\[$index\]"]
-  add_buffer "scan_out_${index}_buffer" [[lindex $members end] getLocation] $previous $out_net
+  set gate [odb::dbInst_create $block $gate_master "scan_out_${index}_gate"]
+  $gate setLocation {*}[[lindex $members end] getLocation]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $test_mode
+  [$gate findITerm Y] connect $out_net
 }
 
 # scan enable tree and port wires
-# repair_design leaves nets under case analysis alone, so scan_en is released while it buffers the
-# enable to every scan register.
+# repair_design leaves nets under case analysis alone, so scan_en and test_mode are released while it
+# buffers the enable to every scan register and test_mode to the scan_out gates.
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_connect
 detailed_placement
 optimize_mirroring
