@@ -78,10 +78,14 @@ scan_shift_sim.sh       a pattern through every chain               chain 5 brok
                         at the final netlist, Verilator             bits wrong)
 ======================= =========================================== ======================================= ========================
 
-On the final netlist of r09 the four-state check fails only on ``scan_out[15:0]``, which after stitching
-follow datapath flip-flops with no reset. The bench makes the same mistake: it requires ``scan_out`` to be 0
-in the functional mode, which the interface promises only until the chains are stitched, so every bench run
-fails on the final netlist at cycle 77. Both are listed misses.
+On the final netlist of r09 the four-state check and the bench failed on ``scan_out[15:0]``, which then
+followed datapath flip-flops with no reset. Each ``scan_out`` now passes through an AND with ``test_mode``
+beside its chain's last flip-flop (design review, gated scan outputs), so it is 0 in the functional mode.
+The bench's check of ``scan_out`` was narrowed at the same time to what the interface states, 0 while
+``test_mode`` is 0, because the spacing run raises ``test_mode`` to test the reset bypass and the gated
+outputs then show the chains. The check skips the cycle in which ``test_mode`` changes, since the bench
+drives it on the edge at which it samples. The narrowed check still rejects the r09 netlist (eight runs fail
+at cycle 77), and the bench passes on the clock-tree netlist of the gated design.
 
 The four-state check failed once on the two-engine netlist, where ``block_count`` had no reset and its
 mapped logic kept an unknown state. The register now resets synchronously.
@@ -95,5 +99,3 @@ Known weaknesses
   settle (``model/convergence.py``).
 - A core-side write in flight when ``rst_reg_n`` falls takes effect once or not at all.
 - The SRAM views are the project's estimates, not a characterized memory.
-- The bench and the four-state check treat ``scan_out`` as a functional output, so neither passes on a
-  stitched netlist (run r09).

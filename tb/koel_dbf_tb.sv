@@ -205,6 +205,8 @@ module koel_dbf_tb;
     end
   endtask
 
+  bit functional_before = 0;
+
   always @(negedge clk_core) begin
     longint cycle;
     beat_t beat;
@@ -219,7 +221,9 @@ module koel_dbf_tb;
       end
       if (expected.size() > 0 && expected[0].cycle < cycle)
         fail($sformatf("beat of event %0d due in cycle %0d was skipped", expected[0].event_index, expected[0].cycle));
-      if (scan_out !== '0) fail($sformatf("scan_out is %05h in the functional mode", scan_out));
+      // test_mode changes on this same edge, so scan_out is judged only once the mode has held a cycle
+      if (functional_before && test_mode === 1'b0 && scan_out !== '0)
+        fail($sformatf("scan_out is %05h in the functional mode", scan_out));
       if (expected.size() > 0 && expected[0].cycle == cycle) begin
         beat = expected.pop_front();
         if (beat.flags[BF_OLD] || beat.flags[BF_NEW]) begin
@@ -251,6 +255,7 @@ module koel_dbf_tb;
                        cycle, bm_index, bm_data, hold_index, hold_data));
       end
     end
+    functional_before = test_mode === 1'b0;
   end
 
   // acknowledge monitor: one acknowledge per request, read data 0 outside acknowledges
