@@ -214,9 +214,10 @@ ci: ci-function ci-flow ci-early check-reset-x
 
 .PHONY: ci ci-function ci-early check-reset-x
 
-# sign-off of the final layout, every group in both modes
+# sign-off of the final layout, every group in both modes; SIGNOFF_ARGS=--record renews runs/signoff.csv
+SIGNOFF_ARGS ?=
 signoff-run: finish
-	signoff run signoff/koel_dbf.toml -D variant=$(VARIANT) --out build/signoff/$(VARIANT) -j $(SIGNOFF_JOBS)
+	signoff run signoff/koel_dbf.toml -D variant=$(VARIANT) --out build/signoff/$(VARIANT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # Own checks of the final layout, for what sign-off does not measure. Each script is also run on its
 # bad input here, and must reject it.
