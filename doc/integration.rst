@@ -43,7 +43,8 @@ Test
 output, so a chain inverts at every stage and the pattern at ``scan_out`` is the input inverted once per
 flip-flop.
 
-Each ``scan_out`` passes through an AND with ``test_mode`` beside its chain's last flip-flop. It is 0
+Each ``scan_out`` passes through an AND with ``test_mode`` beside its chain's last flip-flop, and a buffer
+at its pin drives the port. It is 0
 while ``test_mode`` is 0, as it was before stitching, and it shows the chain's last stage in test mode,
 where it is undefined until a full chain length has been shifted in. The block's timing views therefore
 carry an arc from ``test_mode`` to each ``scan_out``, and ``test_mode`` must be treated as static in every

@@ -314,7 +314,7 @@ Scan and clock gating
 Every flip-flop except those of the synchronizers is a scan flip-flop. The chains are stitched by location
 after placement, 16 on ``clk_core`` and one on ``clk_reg``, with ``scan_in`` and ``scan_out`` in the RTL from
 the start and ``scan_out`` tied to 0 until stitching. After stitching each ``scan_out`` is the AND of its
-chain's last stage and ``test_mode``, placed beside that flip-flop, so it stays 0 in the functional mode. At about 7,400 flip-flops with two engines, a core chain
+chain's last stage and ``test_mode``, placed beside that flip-flop and buffered at the port's pin, so it stays 0 in the functional mode. At about 7,400 flip-flops with two engines, a core chain
 holds about 460 and shifts in 4.6 us at 100 MHz. In ``test_mode`` the reset synchronizers are bypassed, so the
 reset pins control the logic directly, and ``scan_en`` opens every clock gate.
 

@@ -154,7 +154,7 @@ if {$scan_enable eq "" || $scan_enable eq "NULL"} {
 }
 # Each chain reaches its scan_out through an AND with test_mode beside its last register, so that
 # scan_out stays low in the functional mode as it was before stitching, and its long wire to the port
-# stays still there.
+# stays still there. A buffer at the port's pin drives the port.
 set test_mode_loads [[[$block findBTerm test_mode] getNet] getITerms]
 if {[llength $test_mode_loads] != 1} {
   error "test_mode has no single port buffer"
@@ -183,13 +183,18 @@ dict for {index members} $chains {
       [$inst findITerm QN] connect $previous
     }
   }
+  set out_port [$block findBTerm "scan_out\[$index\]"]
   set out_net [free_output_port "scan_out\[$index\]"]
   set gate [odb::dbInst_create $block $gate_master "scan_out_${index}_gate"]
   $gate setLocation {*}[[lindex $members end] getLocation]
   $gate setPlacementStatus PLACED
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect $test_mode
-  [$gate findITerm Y] connect $out_net
+  set gated [odb::dbNet_create $block "scan_out_$index"]
+  [$gate findITerm Y] connect $gated
+  # The port is driven by a buffer of its own at its pin, as every other port is.
+  set pin_box [[lindex [$out_port getBPins] 0] getBBox]
+  add_buffer "scan_out_${index}_buffer" [list $core_x0 [$pin_box yMin]] $gated $out_net
 }
 
 # scan enable tree and port wires
