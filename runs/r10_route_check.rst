@@ -93,5 +93,15 @@ buffers::
 
 The stages after it have not been run with this change.
 
+Hold and slew before the ECO stage
+----------------------------------
+
+A throwaway query of the routed database with the route stage's SPEF at FF, ``scan_en`` and ``test_mode``
+free (not committed), counted the hold endpoints by slack: 2 under 5 ps, 5 under 10, 263 under 15, 2,540
+under 20 and 5,692 under 30. A larger hold margin at global route would buffer thousands of endpoints to
+spare the ECO stage six buffers, so the margins stay as they are and the ECO stage does the last repair.
+The same query found 52 pins over the slew limit, worst 0.346 ns on ``SE`` pins of lane 2 and the
+loop estimator, behind repeaters that ``repair_design`` placed at global route with a 15% margin.
+
 Not run in r10: the ECO stage to its end, the finish stage on its output, the own checks on the final
 database (scan shift simulation, Vt share, utilization, tree report, port skew) and the full sign-off run.
