@@ -4,16 +4,17 @@ r10: the flow from an empty build folder, and sign-off's layout checks on the ro
 ``make signoff VARIANT=base THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record`` ran on commit 9745d93 (the
 scripts of 40a090c: power grid through M7 straps, gated scan outputs, own leaves for far clock sinks, ECO
 routing retried on DRT-1231) from an empty ``build/flow/base``. Every stage ran from the committed files
-in one make invocation up to the ECO stage, which was still in its detailed routing when the session's
-time ran out; it was stopped there, so ``make signoff`` did not reach fill, the own checks or the sign-off
+in one make invocation up to the ECO stage, which was stopped in its detailed routing after 1.5 hours,
+unfinished, so ``make signoff`` did not reach fill, the own checks or the sign-off
 run, and this run has no sign-off verdict. Stage times on 8 threads (``reports/runtime_*``)::
 
    1_synth 403 s   2_floorplan 33 s   3_pdn 105 s   4_scan 30 s   5_place 519 s
    5_2_stitch 96 s   6_cts 649 s   7_route 10074 s
 
-Detailed routing took 2.8 hours on this machine, against 73 minutes for the same database on the machine of
-the previous sessions; the machine is slower, and the router's work was the same (17,232 violations after
-the first pass, none after the fifth guide-tile pass).
+Detailed routing took 2.8 hours on this machine (17,232 violations after the first pass, none after the
+fifth guide-tile pass). An earlier build of the same scripts on another machine, whose clock-tree and
+route summaries were the same figure for figure, routed in 73 minutes (4,350 s) and was lost with that
+machine; this one is slower.
 
 Clock trees (``reports/cts_summary.rpt``)::
 

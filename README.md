@@ -15,7 +15,7 @@ along the north edge, the adder tree and the loop in the middle.
 **Status: not signed off.** The last full sign-off run is r09 (commit 89c3f6f, SIGNOFF FAIL). Run r10
 built the design again with `make signoff` from an empty build folder at commit 9745d93, through
 synthesis, placement, stitching, clock trees and routing; the ECO stage was stopped in its detailed
-routing when the session's time ran out, so `make signoff` has not yet run end to end and r10 has no
+routing after 1.5 hours, unfinished, so `make signoff` has not yet run end to end and r10 has no
 verdict. Sign-off's layout groups (`--only`) on r10's routed database, with fill and GDS but without the
 ECO, pass DRC, clocks, gate-level simulation, power and IR drop, which r09 failed. What still fails stands
 in `signoff/pending`, a row each with its figure and cause, and is listed under open items below.
