@@ -32,9 +32,11 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 # Slew and capacitance are repaired with test_mode free as well, and with margins, because extraction
 # gave the scan enable's tree up to 0.38 ns of slew at FF against 0.32 after a repair without them
-# (run r09).
+# (run r09), and still 0.346 ns on 52 SE pins after a repair with a 15% slew margin (run r10): the
+# estimate reads these long M2 and M3 nets at least 27% low. A 30% margin leaves them under the limit
+# without the ECO stage's buffers, whose rerouting took most of that stage's time.
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 15 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
 global_route -start_incremental
 detailed_placement
