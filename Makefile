@@ -144,7 +144,7 @@ route: $(BUILD)/7_route.odb
 # The ECO stage repairs what extraction shows on the routed database; it passes the database on
 # unchanged when setup and hold are within their margins.
 $(STAMPS)/eco.md5: $(BUILD)/7_route.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/setup.tcl $(FUNC_SDC),)
+	$(call stamp,$< flow/eco.tcl flow/hold_vt_swap.tcl flow/setup.tcl $(FUNC_SDC),)
 
 $(BUILD)/7_2_eco.odb: $(STAMPS)/eco.md5
 	$(call stage,flow/eco.tcl,ODB_IN=$(BUILD)/7_route.odb SPEF=$(BUILD)/7_route.spef SDC=$(FUNC_SDC) ODB_OUT=$@)

@@ -87,6 +87,25 @@ puts $summary "before slew_and_capacitance_violations $electrical"
 close $summary
 puts [format "eco: %.1f ps short of the margins, %d slew and capacitance violations" $shortfall $electrical]
 
+# hold by threshold-voltage swap
+# Swaps need no routing, so they come first, and the buffer repair below takes only what they leave.
+# The shift paths are judged with scan_en free, as in that repair. Setup keeps 40 ps over its margin
+# through every swapped cell.
+source [file join [file dirname $script] hold_vt_swap.tcl]
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+set swapped [hold_vt_swap $hold_margin [expr {$setup_margin + 40}] 6]
+set_case_analysis 0 [get_ports scan_en]
+set channel [open $reports_dir/eco_vt_swap.rpt w]
+puts $channel "# cells swapped for their RVT twin by the ECO stage: instance, new master"
+puts $channel [join $swapped \n]
+close $channel
+set summary [open $reports_dir/eco_summary.rpt a]
+puts $summary "vt_swap [llength $swapped] cells"
+slack_summary $summary after_vt_swap
+close $summary
+puts "eco: [llength $swapped] cells swapped for their RVT twin"
+
 # pins of every net, to find the nets that the repair changes
 proc net_pins {} {
   set pins [dict create]
@@ -119,10 +138,11 @@ foreach inst [$block getInsts] {
 }
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
-# Extraction gave the scan enable's tree up to 0.34 ns of slew at FF against 0.32 (run r08), past what
-# the global-route estimates had shown, so slew is repaired here with a margin.
+# Slew is judged here on the extracted parasitics that sign-off also reads, so the margin covers only
+# the wires of the new buffers. A 15% margin (runs r08 to r10) also buffers nets that meet the limit,
+# and each buffer costs rerouting.
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 15 -cap_margin 10
+repair_design -slew_margin 5 -cap_margin 5
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
