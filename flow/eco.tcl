@@ -18,6 +18,10 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}]
 set block [ord::get_db_block]
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 10}]
+# New cells cost a detailed route of the whole die: about an hour on this machine, and it stopped on
+# DRT-1231 in runs r09, r10 and r11. So the threshold-voltage swap works to the hold margin, and buffers
+# are added only where the flow's view breaks a limit itself.
+set buffer_hold_margin [expr {[info exists ::env(ECO_BUFFER_HOLD_MARGIN)] ? $::env(ECO_BUFFER_HOLD_MARGIN) : 0}]
 
 # The SPEF is the route stage's, written from the same database, because extracting here would drop
 # the router's patches from the database that this stage writes.
@@ -138,14 +142,14 @@ foreach inst [$block getInsts] {
 }
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
-# Slew is judged here on the extracted parasitics that sign-off also reads, so the margin covers only
-# the wires of the new buffers. A 15% margin (runs r08 to r10) also buffers nets that meet the limit,
-# and each buffer costs rerouting.
+# Slew is judged here on the extracted parasitics that sign-off also reads, so no margin is added: a
+# 15% margin (runs r08 to r10) also buffered nets that met the limit, and a 5% one a net between
+# 0.304 and 0.32 ns (run r11), each buffer at the cost of rerouting.
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 5 -cap_margin 5
+repair_design -slew_margin 0 -cap_margin 0
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $buffer_hold_margin
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 # Cells that the repair removed are gone from the list.
