@@ -66,15 +66,15 @@ These cover what the sign-off command does not measure. Each fails on the bad in
 Script                  Checks                                      Bad input                               Last result
 ======================= =========================================== ======================================= ========================
 check_reset_x.sh        no control output X or Z after reset,       ``tests/cases/bad_reset_x.v`` (37 X     PASS on the RTL and on the
-                        Icarus, four-state, RTL or a netlist        samples)                                routed netlist, r10
-vt_share.tcl            SLVT at most 25% of cells                   ``tests/cases/bad_vt_share.v`` (75%)    PASS, 2.1%, r09
-utilization.tcl         44 to 48% at floorplan and placement        ``tests/cases/bad_utilization.def``     49.07% final, r09
-tree_report.tcl         every adder-tree level closes at SS, wire   ``tests/cases/bad_tree_report.v``       PASS, r09
+                        Icarus, four-state, RTL or a netlist        samples)                                final netlist, r11
+vt_share.tcl            SLVT at most 25% of cells                   ``tests/cases/bad_vt_share.v`` (75%)    PASS, 2.1%, r11
+utilization.tcl         44 to 48% at floorplan and placement        ``tests/cases/bad_utilization.def``     49.19% final, r11
+tree_report.tcl         every adder-tree level closes at SS, wire   ``tests/cases/bad_tree_report.v``       PASS, r11
                         and cell delay apart
-port_skew.tcl           port registers within 30 ps of their mean   ``tests/cases/bad_port_skew.v``         PASS, 5.8 ps, r09
+port_skew.tcl           port registers within 30 ps of their mean   ``tests/cases/bad_port_skew.v``         PASS, 8.4 ps, r11
 check_floorplan.tcl     frozen outline, macros, keep-outs, pins,    ``tests/cases/bad_floorplan.tcl``       PASS in CI
                         layers, scan flops
-scan_shift_sim.sh       a pattern through every chain               chain 5 broken in a copy (63 of 129     PASS, 17 chains, r09
+scan_shift_sim.sh       a pattern through every chain               chain 5 broken in a copy (63 of 129     PASS, 17 chains, r11
                         at the final netlist, Verilator             bits wrong)
 ======================= =========================================== ======================================= ========================
 
@@ -87,7 +87,9 @@ outputs then show the chains. The check skips the cycle in which ``test_mode`` c
 drives it on the edge at which it samples. The narrowed check still rejects the r09 netlist (eight runs fail
 at cycle 77), and the bench passes on the clock-tree netlist of the gated design. In run r10 sign-off's
 gate-level simulation passed all 16 runs on the synthesized and the routed netlist (before the ECO stage,
-an ``--only`` run), and the four-state check passed on the routed netlist with no unknown sample of 3,946.
+an ``--only`` run), and the four-state check passed on the routed netlist with no unknown sample of 3,946. In run r11, the full sign-off run on the final database, gate-level simulation passed all 16 runs
+on the synthesized and the final netlist, and the four-state check passed on the final netlist (0 of
+3,946 samples unknown).
 
 The four-state check failed once on the two-engine netlist, where ``block_count`` had no reset and its
 mapped logic kept an unknown state. The register now resets synchronously.

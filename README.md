@@ -7,46 +7,52 @@ engine) that leave as complex int16, two per 64-bit beat, toward the fronthaul f
 in eight 64x64 two-clock SRAMs, written from a register port on its own 200 MHz clock. The block is
 hardened flat in ASAP7 as `koel_dbf`, for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
 
-![routed koel_dbf, run r10](runs/r10_route.png)
+![final koel_dbf, run r11](runs/r11_final.png)
 
-The routed design (run r10, before its ECO stage): a die of 298.08 x 79.92 um, lanes 0 to 7 from west to east with their SRAMs
+The final layout (run r11): a die of 298.08 x 79.92 um, lanes 0 to 7 from west to east with their SRAMs
 along the north edge, the adder tree and the loop in the middle.
 
-**Status: not signed off.** The last full sign-off run is r09 (commit 89c3f6f, SIGNOFF FAIL). Run r10
-built the design again with `make signoff` from an empty build folder at commit 9745d93, through
-synthesis, placement, stitching, clock trees and routing; the ECO stage was stopped in its detailed
-routing after 1.5 hours, unfinished, so `make signoff` has not yet run end to end and r10 has no
-verdict. Sign-off's layout groups (`--only`) on r10's routed database, with fill and GDS but without the
-ECO, pass DRC, clocks, gate-level simulation, power and IR drop, which r09 failed. What still fails stands
-in `signoff/pending`, a row each with its figure and cause, and is listed under open items below.
+**Status: signed off: SIGNOFF PASS in run r11.** Run r11 (`runs/r11_signoff.rst`) built the layout with
+the scripts of commit 7ecc8fd on 12 threads: `make cts` ran scan stitching and the clock trees again in
+r10's build folder (synthesis through placement were kept, their inputs unchanged since r10 built them
+from an empty folder), and `make signoff` ran routing, the ECO stage, fill and GDS, the own checks and
+`signoff run` in full, both modes, every group. That run gave SIGNOFF FAIL only because three rows of
+`signoff/pending` (slew, port buffers, hold) had nothing left under them. With the rows removed (commit
+18e7743, the list now empty), the same command on the same database gave SIGNOFF PASS: 28 groups passed,
+the rest not applicable (frozen, antenna, rebuilt, levels, faults, record). Thin and open points are
+listed below.
 
 ## Targets and results
 
+Every figure below is from run r11 on the final database of commit 7ecc8fd (sign-off's PASS run at
+18e7743, which changed only the pending list), unless a row names another run. Slack is sign-off's, on
+its own extraction.
+
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| clk_core at SS, setup | 1.0 ns, 30 ps uncertainty, 5% OCV | +33.4 ps at SS, sign-off's extraction; +31.1 ps in r10 before the ECO | 89c3f6f, r09; 9745d93, r10 | met |
-| Hold at SS and FF | 8 ps uncertainty | -5.6 ps at FF on two endpoints from `sa_valid`, before the ECO stage that repairs hold | 9745d93, r10 (`--only`) | open |
-| clk_reg | 5.0 ns, 150 ps setup uncertainty | met in both modes | 89c3f6f, r09 | met |
-| Scan shift mode | 100 MHz, both clocks | 17 chains; setup +6.5 ns; hold as above; the shift simulation passes all chains at the r09 final netlist and fails a broken one | 89c3f6f, r09; 9745d93, r10 | open (hold) |
-| Datapath latency | at most 14 cycles | 13 cycles at the ports | 89c3f6f, r09 | closed |
-| Loop latency | at most 21 cycles | 16 cycles at the ports | 89c3f6f, r09 | closed |
-| Throughput | four beams every four cycles | 4 cycles per beam set | 89c3f6f, r09 | closed |
-| Cells | about 52,000, at most 104,000 | 65,237 after synthesis, 67,467 placed | 89c3f6f, r09 | met |
-| Starting utilization | 46% | 46.2% at the floorplan, 49.1% final | 89c3f6f, r09 | met |
+| clk_core at SS, setup | 1.0 ns, 30 ps uncertainty, 5% OCV | +34.7 ps at SS (lane 2 `negate` to `correlation_i`) | 7ecc8fd, r11 | met |
+| Hold at SS, TT and FF | 8 ps uncertainty | +1.0 ps at FF (`sa_valid` to `u_block_ctrl/sample_age[1]`), +10.9 ps at SS | 7ecc8fd, r11 | met |
+| clk_reg | 5.0 ns, 150 ps setup uncertainty | +1.72 ns at SS; the register bridge's bounded crossing paths +144.9 ps | 7ecc8fd, r11 | met |
+| Scan shift mode | 100 MHz, both clocks | 17 chains; setup +6.48 ns at SS, hold +1.0 ps at FF (the same `sa_valid` path); the shift simulation passes all chains at the final netlist and fails a broken one | 7ecc8fd, r11 | met |
+| Datapath latency | at most 14 cycles | 13 cycles at the ports | 7ecc8fd, r11 | met |
+| Loop latency | at most 21 cycles | 16 cycles at the ports | 7ecc8fd, r11 | met |
+| Throughput | four beams every four cycles | 4 cycles per beam set | 7ecc8fd, r11 | met |
+| Cells | about 52,000, at most 104,000 | 65,237 after synthesis; 60,578 in sign-off's count (buffers and ties aside), 67,499 placed | 7ecc8fd, r11 | met |
+| Starting utilization | 46% | 46.2% at the floorplan (r09), 49.19% final | 89c3f6f, r09; 7ecc8fd, r11 | met |
 | Outline | strip of about 4:1 | core 293.76 x 75.6 um (3.9:1), die 298.08 x 79.92 um | c540c7f | frozen |
-| SLVT share | at most 25% of cells | 2.1% | 89c3f6f, r09 | met |
-| Port-register skew | within 30 ps of the mean | sa_* -4.9 to +5.8 ps, bm_* -2.4 to +5.2 ps at SS (own report); sign-off's port skew 9.0 ps on clk_core at SS in r10 | 89c3f6f, r09; 9745d93, r10 | met |
-| Clock slew | 60 ps | 37.1 ps at TT | 9745d93, r10 (`--only`) | met |
-| Data slew | 0.32 ns | 0.346 ns at FF on the scan enable's tree, 52 pins, before the ECO stage that repairs them | 9745d93, r10 (`--only`) | open |
-| Port buffers | every digital port has a buffer or pad | the 17 `scan_out` ports are driven by their `test_mode` gates; the stitch stage now adds a buffer at each pin, not yet through a full run | 9745d93, r10 (`--only`) | open |
-| DRC | no class beyond a stock block's | none beyond the stock markers (48 of 240 windows drawn) | 9745d93, r10 (`--only`) | met |
-| Equivalence, RTL match, crossings, structure | sign-off's checks | pass on the final netlist | 89c3f6f, r09 | closed |
-| LVS, routing, grid, placement, parasitics | sign-off's checks | pass | 89c3f6f, r09 | closed |
-| Gate-level simulation | the bench on both netlists | 16 of 16 runs pass on the synthesized and the routed netlist | 9745d93, r10 (`--only`) | met |
-| Static IR drop, power | 3% per rail, each SRAM counted as 2 mW | 0.75% on VSS, 0.68% on VDD, at 37.1 mW at TT on the workload, 16.3 mW of it in the eight SRAMs | 9745d93, r10 (`--only`) | met |
-| Four-state reset check | no control output unknown after reset | passes on the RTL and on r10's routed netlist (0 X of 3,946 samples) | 9745d93, r10 | met |
-| Tree report | every level inside the 14-cycle bound | four levels, slack from +310.9 ps, wire 23 ps of the worst pair path | 89c3f6f, r09 | met |
-| Bench, coverage, mutants | sign-off's bars | pass; lines 100%, branches 98.5%, mutants 29 of 30 and 19 of 20 | 89c3f6f, r09 | closed |
+| SLVT share | at most 25% of cells | 2.1% (LVT 92.4%, RVT 5.5%) | 7ecc8fd, r11 | met |
+| Port-register skew | within 30 ps of the mean | own report at SS: sa_* -5.3 to +5.3 ps, bm_* -3.2 to +8.4 ps; sign-off's port skew 10.4 ps on clk_core, 24.0 ps on clk_reg at SS | 7ecc8fd, r11 | met |
+| Clock slew | 60 ps | 34.9 ps at TT | 7ecc8fd, r11 | met |
+| Data slew | 0.32 ns | 0.310 ns at FF, worst pin | 7ecc8fd, r11 | met |
+| Port buffers | every digital port has a buffer or pad | 0 ports meet logic without one | 7ecc8fd, r11 | met |
+| DRC | no class beyond a stock block's | none beyond the stock markers (48 of 240 windows drawn) | 7ecc8fd, r11 | met |
+| Equivalence, RTL match, crossings, structure | sign-off's checks | pass on the final netlist | 7ecc8fd, r11 | met |
+| LVS, routing, grid, placement, parasitics | sign-off's checks | pass | 7ecc8fd, r11 | met |
+| Gate-level simulation | the bench on both netlists | 16 of 16 runs pass on the synthesized and the final netlist | 7ecc8fd, r11 | met |
+| Static IR drop, power | 3% per rail, each SRAM counted as 2 mW | 0.78% on VSS, 0.68% on VDD, at 37.1 mW at TT on the workload, 16.3 mW of it in the eight SRAMs | 7ecc8fd, r11 | met |
+| Four-state reset check | no control output unknown after reset | passes on the RTL and on the final netlist (0 X of 3,946 samples) | 7ecc8fd, r11 | met |
+| Tree report | every level inside the 14-cycle bound | four levels, slack from +308.3 ps, wire 19.5 ps of the worst pair path | 7ecc8fd, r11 | met |
+| Bench, coverage, mutants | sign-off's bars | pass; lines 100%, branches 98.5%, mutants 29 of 30 and 19 of 20 | 7ecc8fd, r11 | met |
 
 The SRAM views are the project's estimates, and every figure that rests on them (timing into and out of
 the SRAMs, their power and the drop) is an estimate.
@@ -59,18 +65,23 @@ a failing test. The outline was frozen with it: a die of 298.08 x 79.92 um (23,8
 
 ## Open items
 
-`signoff/pending` holds what the r10 checks on the routed database still fail, and
-`runs/r10_route_check.rst` gives each figure and cause; `runs/r09_signoff.rst` records the last full run.
-Open:
+`signoff/pending` is empty: nothing fails in the full sign-off run. `runs/r11_signoff.rst` records the run
+with its figures. Open or thin:
 
-- No full sign-off run since r09, and `make signoff` has not yet run end to end: on this machine detailed
-  routing took 2.8 hours and the ECO stage's detailed routing had not finished after another 1.5 hours.
-- Hold misses by 5.6 ps at FF on two endpoints and 52 pins of the scan enable's tree exceed the slew limit
-  before the ECO stage, which repairs both; its result has not been signed off.
-- The 17 `scan_out` ports have no port buffer. The stitch stage now adds one at each pin; the stages
-  after it have not yet been run with this change.
-- The own checks on the final database (scan shift simulation, Vt share, utilization, tree report,
-  port skew) were last run on r09's.
+- Hold at FF meets by 1.0 ps, on `sa_valid` to `u_block_ctrl/sample_age[1]`. The SDC budgets the ports
+  against the register nearest the mean clock arrival; with both corners loaded, as in the flow's stages,
+  that register differs from the one that sign-off picks at one corner, and the flow reads this port's
+  hold 5.8 ps better than sign-off does. The ECO stage's threshold-voltage swap works to a 10 ps margin
+  in the flow's view, which left 1.0 ps in sign-off's.
+- The ECO stage's detailed routing stopped on DRT-1231 (a pin without an access point, on a flop that the
+  ECO had not touched) in r09, r10 and r11, and took about an hour a try on this machine. The stage now
+  adds buffers only where the flow's view breaks a limit, and repairs the rest by threshold-voltage swap,
+  which needs no routing; a later hold or slew miss that needs buffers would meet the same router stop.
+- r11 ran synthesis through placement in r10's build folder, where r10 had built them from an empty
+  folder at 9745d93 with the same inputs; `make signoff` has not yet run from an empty folder at 7ecc8fd in
+  one go.
+- DRC drew 48 of the die's 240 windows, sign-off's default; the others were not drawn.
+- The SRAM views are estimates (see above).
 
 ## Using it
 
@@ -83,7 +94,7 @@ The project needs these tools on the path: the sign-off command `signoff`, OpenR
 | `make ci` | the test command that `.ci/run` calls: bench, coverage and mutants under `signoff`, the flow through placement with its floorplan and constraint checks, early sign-off and the four-state reset check |
 | `make place` | synthesis, floorplan, power grid, scan swap and placement into `build/flow/base` |
 | `make finish` | on from placement: scan stitching, clock trees, routing, the ECO stage, fill and GDS |
-| `make signoff` | every result from the committed files: the layout, the scan shift simulation and its broken chain, the four-state check on the final netlist, the Vt, utilization, tree and port-skew reports, then `signoff run` in full (five hours or more: detailed routing alone took 2.8 hours in r10) |
+| `make signoff` | every result from the committed files: the layout, the scan shift simulation and its broken chain, the four-state check on the final netlist, the Vt, utilization, tree and port-skew reports, then `signoff run` in full. From an empty folder it takes about three and a half hours on this machine at `THREADS=12` (in r11 the route stage 104 minutes, sign-off 32); r11 ran `make signoff VARIANT=base THREADS=12 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record`, and results repeat only at the same thread count |
 | `python3 model/gen_cases.py` | regenerates the bench vectors in `tests/cases` from the reference model |
 | `python3 scripts/sram_views.py` | regenerates the SRAM views in `views/` |
 
