@@ -345,8 +345,9 @@ across a routing channel inside the column. The macros of lanes 3 and 4 are push
 columns (MY for lane 3, R0 for lane 4), so the middle of the north edge stays free for the tree root,
 ``beam_out`` and the ``bm_*`` pins.
 
-The adder tree follows the lanes. Level 1 sits between lanes 0 and 1, 2 and 3, 4 and 5, 6 and 7, level 2
-between lanes 1 and 2, and 5 and 6, and the root at the centre. ``loop_estimator``, ``pilot_gen``,
+The plan has the adder tree follow the lanes. Level 1 sits between lanes 0 and 1, 2 and 3, 4 and 5, 6 and 7,
+level 2 between lanes 1 and 2, and 5 and 6, and the root at the centre. Release 1.0 was built with a different
+tree placement, described below under the adder tree as built. ``loop_estimator``, ``pilot_gen``,
 ``block_ctrl`` and ``core_regs`` sit just south of the root. ``reg_port`` and the bridge sit at the west end,
 and the weight write bus runs east on M6 over the macros. About 500 signals cross the centre line (tree, the
 correlations in, coefficients out, write bus, readback), a small share of the M2, M4 and M6 tracks, but they
@@ -370,6 +371,38 @@ their mean. ``clk_reg`` reaches the register side at the west end and the eight 
 Signals route on M2 to M7, with M1 for cell pins only. The power grid has M1 and M2 rails, M5 and M6 straps, a
 macro ring and grid on M4 and M5, and an M8 and M9 mesh carrying the block's supply pins on M9. M7 carries only
 the vias of the stack.
+
+Adder tree as built
+~~~~~~~~~~~~~~~~~~~
+
+The flow gives the tree no region of its own. Its registers are placed by the timing-driven global placement
+like every other cell, and in release 1.0 (run r13) the placer did not put the lane pairs beside their lanes.
+All registers of the tree lie between x = 124.9 and 237.7 um, in lane columns 3 to 6. Only the lane-pair
+registers spread over that range. The quads, the root and the rounding stage lie between x = 157.8 and
+170.9 um, in lane column 4, and the output beat in lane columns 3 and 4 under the ``bm_*`` pins. The lane pairs
+of lanes 0 and 1 are therefore far from their products, and the longest path into a tree level runs 117.0 um,
+from a product register in lane column 0 to a lane-pair register in column 3.
+
+At this size the distance costs the tree little, because its paths are set by the adders' logic. The worst
+path into each level at SS, from the adder-tree page of run r13:
+
+============= ======================= ========== ========= ========= =========
+Level         Registers, x (um)       Slack (ps) Path (ps) Wire (ps) Span (um)
+============= ======================= ========== ========= ========= =========
+lane pairs    124.9 to 237.7          308.0      593.4     19.4      116.1
+quads         158.3 to 170.9          348.5      555.0     11.2      64.0
+root          159.3 to 168.6          463.1      467.8     2.2       13.3
+rounding      157.8 to 167.7          366.8      551.2     4.1       3.0
+============= ======================= ========== ========= ========= =========
+
+The lane pairs are the tightest level, and their longest crossing (lane column 0 to 3) still keeps 331.6 ps
+with 15.5 ps of wire. The flow inserted no buffer for distance on the worst or the longest path of any level.
+Over the 311 paths into the tree levels, wire delay grows by about 13.8 ps per 100 um of span. The block's
+worst setup path (+34.3 ps in run r13) lies between ``block_ctrl`` and ``loop_estimator``, not in the tree.
+
+We therefore left the tree where the placer put it. The placement beside the lanes that the plan describes is
+left to a later base release. Release 1.1 does not change it, because its ECO keeps every release 1.0 cell in
+its place.
 
 Sizes and margins
 -----------------
