@@ -379,7 +379,7 @@ The flow gives the tree no region of its own. Its registers are placed by the ti
 like every other cell, and in release 1.0 (run r13) the placer did not put the lane pairs beside their lanes.
 All registers of the tree lie between x = 124.9 and 237.7 um, in lane columns 3 to 6. Only the lane-pair
 registers spread over that range. The quads, the root and the rounding stage lie between x = 157.8 and
-170.9 um, in lane column 4, and the output beat in lane columns 3 and 4 under the ``bm_*`` pins. The lane pairs
+170.9 um, in lane column 4, and the output beat between x = 138.2 and 166.1 um. The lane pairs
 of lanes 0 and 1 are therefore far from their products, and the longest path into a tree level runs 117.0 um,
 from a product register in lane column 0 to a lane-pair register in column 3.
 
