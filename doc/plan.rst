@@ -23,6 +23,9 @@ The ports, registers and every case in which requests meet are specified in the 
 document. This document gives the function bit-exactly, the timing behind it and the physical plan. The
 reference model in ``model/koel_model.py`` implements both documents.
 
+Release 1.1 adds a lane enable to release 1.0, made as an ECO on its database. It is described in its own
+section near the end.
+
 Function
 --------
 
@@ -514,6 +517,155 @@ Unit                 Instances    Contents
 ``reset_sync``       3            reset synchronizer followed by two plain flip-flops
 ``clock_gate``       \            wrapper of the ICG cell
 ==================== ============ ===================================================================================
+
+Release 1.1: lane enable
+------------------------
+
+Release 1.1 lets the host take single lanes out of the beams, for instance while a subarray is out of
+service. It adds one core-side register, ``LANE_ENABLE`` at 0x105. The host writes a pending mask, and the
+datapath and the loop use an active mask, which takes the pending one at a symbol boundary together with a set
+switch, or at the next sample while the symbol timer is not running. The register's fields and every timing
+rule are in the ports and registers document (lane enable). The rest of this specification holds for release
+1.1 as written.
+
+Release 1.1 is made as a functional ECO on release 1.0's routed database. Release 1.0's RTL and scripts stay
+as they are. The changes to the RTL, the model and the testbench are a patch, kept in ``eco/`` and applied to
+a copy, and the ECO itself is a script that edits the database and is signed off with a configuration of its
+own.
+
+Function
+~~~~~~~~
+
+Every accepted sample carries one lane mask m, the active mask as it stood before the sample's E2. Beam b of
+that sample is
+
+::
+
+   sum over lanes k with m[k] = 1:  pI = yI*wI - yQ*wQ,  pQ = yI*wQ + yQ*wI
+   bI = sat16((sumI + 16) >>> 5),  bQ = sat16((sumQ + 16) >>> 5)
+
+A disabled lane's term is zero in all four beams, exactly as if its weights were zero. The other terms, the
+rounding and the saturation are those of release 1.0. For example, eight lanes of (511, 511) with weights
+(127, 127) give (0, 32,449), and with lane 3 disabled they give (0, 28,392). The mask never changes within a
+sample. The datapath latency (13 cycles), the loop latency (16 cycles) and the four cycles a beam set are
+unchanged.
+
+The mask is taken at E2 of a symbol's last sample, the edge at which a pending set switch takes effect,
+because the host will usually change the lanes and the weights together. A beam set computed for seven lanes is wrong for eight, and the other way
+round, so both must start with the same sample. With the timer running, a symbol's last sample still uses the
+old mask and the old set, and the next accepted sample is the first with both new ones. With the timer stopped
+or armed there is no boundary to wait for, and the mask is taken at the next sample. A set switch still waits
+for the timer in that case, so a host that wants a lane change and a set switch to start together must have
+the timer running.
+
+A disabled lane is only removed from the beams. Its correction and its correlator keep running, so its
+snapshot still shows its subarray, and its coefficient can still be overridden.
+
+Loop
+~~~~
+
+The loop latches the active mask at E2 of a block's last sample, together with the step shift and the stall
+threshold. At the commit, lane k (1 to 7) is updated, and may set its stall bit, only if its own latched bit
+and lane 0's latched bit are both 1.
+
+A lane that is enabled again falls under the override rule. The active mask changing bit k from 0 to 1 counts
+as an override of lane k at that edge, and a change of bit 0 as an override of every lane. The updates from
+blocks that began before the lane came back are then cancelled, because their correlations include samples
+from the time the lane was off. Such a rise writes no coefficient and sets no stall bit.
+
+Here is what the rule prevents. Take every lane converged at full scale (c = 1,024, r = 1,022, L = 256) and
+subarray 0 delivering zeros while lane 0 is off. If lane 0 is enabled after 200 of a block's 256 pilot samples,
+that block gives r0 = 224. Every lane 1 to 7 would then be updated against it with e = -798 and, at s = 9,
+d = -1,593, and its coefficient would fall to -569. A lane k that came back the same way with rk = 0 would see
+a zero update at a large error and set a false stall bit. With the rule, the rise cancels the updates of that
+block, and the first block that starts after the rise updates normally.
+
+Limit: lane 0 is the reference
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The requirements fix lane 0 as the loop's reference. While lane 0's bit is 0 the reference is gone and no lane
+is updated. The host must therefore bring lane 0 back, or hold lanes 1 to 7 itself by override, while
+subarray 0 is out. The correlators keep running in that time, so the snapshots still give the host what it
+needs for its overrides.
+
+We considered a selectable reference lane and rejected it. It changes the estimator's pipeline and gives a
+loop latency of 17 cycles, which is work for a derivative and not for an ECO.
+
+Hardware
+~~~~~~~~
+
+Release 1.1 adds 48 flip-flops:
+
+=================== =========== ==============================================================
+Unit                Flip-flops  Contents
+=================== =========== ==============================================================
+``core_regs``       8           pending mask
+``block_ctrl``      24          active mask, the loop's latched mask, one-cycle rise strobe
+``lane_slice``      2 a lane    the lane's bit at E2 and its copy at E3
+=================== =========== ==============================================================
+
+Each lane column takes its bit of the active mask at E2 into a flip-flop clocked with its correction stage 1.
+At E3 the bit is copied, together with the corrected sample, into a second flip-flop clocked with the
+corrected-sample register, which holds it until beam 3's multiply stage 1 at E7. That bit gates the four weight
+selects of the lane's multiply stage 1, so a disabled lane multiplies every beam by a zero weight.
+
+The bit has to travel with its sample because samples can come every four cycles. The next sample's E2 is then
+this sample's E6, when beams 2 and 3 have still to be multiplied, and a single mask register per lane loaded at
+every E2 would split the sample's beams between two masks (see the design review, release 1.1).
+
+In the loop, the rise strobe, high in the cycle after a rise, joins the estimator's override strobe
+(``override_strobe``), and a rise at the commit edge itself joins the override written at that edge
+(``override_now``). The latched mask gates the estimator's commit and stall outputs (``commit_load`` and
+``stall_event``). The read data of the core register block gets one AND-OR term for 0x105, an address that
+read 0 in release 1.0.
+
+The ECO's layout plan
+~~~~~~~~~~~~~~~~~~~~~
+
+The start is release 1.0's routed database (run r13). Every release 1.0 cell stays in its place, and the die,
+the pins and the power grid are unchanged. The patch is made on the netlist, and its gates go on nets that
+already exist:
+
+- an AND gate on each weight select of each lane's multiply stage 1, driven by the lane's held mask bit,
+- the AND-OR term for 0x105 on the read data, ahead of the register that holds it for the bridge,
+- the latched mask into the estimator's commit and stall logic, and the rise terms into its override terms,
+- the 48 flip-flops of the table above.
+
+We cut existing nets rather than copy the fan-in cones that a resynthesis would change, because copying cones
+turns a small patch into a re-implementation. The register that holds the read data has the whole read mux in
+its fan-in, about a thousand cells in the congested centre, and gating the products instead of the weight
+selects would replace the product adders of all eight lanes.
+
+Each inserted gate is judged against the release 1.0 slack of the net it cuts, before the patch is placed. The
+patched netlist is proved equivalent to the synthesized netlist of the new RTL. New cells are placed in free
+space beside their loads with every start cell locked. The new flip-flops are scan flip-flops, stitched into the
+nearest chain of their clock and connected to a nearby leaf of their clock tree. The patch is routed on M2 to
+M7 to zero router violations. Setup must stay non-negative at SS, and hold must keep the flow's 10 ps margin at
+FF.
+
+Sign-off uses a configuration of its own. It includes the same locked limits, and its ``[frozen]`` table holds
+the pins, the pin order, the outline and the placement of every start cell against release 1.0's database. Its
+goals on cells added and nets rerouted (``cells_added`` and ``nets_rerouted``) are set from the patch plan
+before the run, and its equivalence check compares the final netlist with the new RTL's synthesized netlist.
+
+The ECO's run measures the figures below.
+
+=============================== ======================================= ================================
+Figure                          Plan                                    Release 1.1
+=============================== ======================================= ================================
+flip-flops added                48                                      see the release 1.1 run record
+cells added                     at most the goal from the patch plan    see the release 1.1 run record
+nets rerouted                   at most the goal from the patch plan    see the release 1.1 run record
+start cells moved or removed    none                                    see the release 1.1 run record
+equivalence with the new RTL    proved                                  see the release 1.1 run record
+router violations, M2 to M7     0                                       see the release 1.1 run record
+setup at SS                     0 or more (release 1.0: +34.3 ps)       see the release 1.1 run record
+hold at FF                      the flow's 10 ps margin                 see the release 1.1 run record
+                                (release 1.0: +10.6 ps)
+die, pins and power grid        unchanged                               see the release 1.1 run record
+scan chains on ``clk_core``     16, new flip-flops in the nearest one   see the release 1.1 run record
+latencies, cycles a beam set    13, 16 and 4                            see the release 1.1 run record
+=============================== ======================================= ================================
 
 Known weaknesses
 ----------------
