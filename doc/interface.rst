@@ -44,7 +44,8 @@ the rising edge at the end of that cycle, which captures the sample. En is the (
 A register write "at edge W" is the ``clk_core`` edge at which the core register takes the new value.
 Core logic that decides at edge X sees every register value written at an edge before X. A sample is
 accepted or dropped at E1. Every other decision about it is made at E2 from the flags captured at E1,
-which covers the pilot window and block, the symbol timer, the set switch, the loop update and the snapshot.
+which covers the pilot window and block, the symbol timer, the set switch, the loop update, the snapshot and,
+in release 1.1, the lane mask.
 These decisions therefore see every register value written at E1 or earlier, and every register field that a
 sample changes, the dropped-sample count included, takes its new value at E2.
 
@@ -135,6 +136,8 @@ Address      Register              Bits      Access Reset          Field
 0x103        ``PILOT_SEED``        [22:0]    RW     0x7FFFFF       PRBS-23 seed
 0x104        ``LOOP_CONFIG``       [3:0]     RW     1              step field, step shift s = 8 + field
 \                                  [27:16]   RW     32             stall threshold (unsigned)
+0x105        ``LANE_ENABLE``       [7:0]     RW     0xFF           pending lane mask (release 1.1)
+\                                  [15:8]    RO     0xFF           active lane mask (release 1.1)
 0x108        ``SYMBOL_LENGTH``     [11:0]    RW     2192           normal symbol length in samples
 \                                  [27:16]   RW     2320           long symbol length in samples
 0x109        ``SYMBOL_PERIOD``     [5:0]     RW     56             symbols in a period, symbol 0 is the long one
@@ -259,6 +262,91 @@ uses the new set for every beam. If the timer is not running, a pending set stay
 After a core reset, the active set is 0, no set is pending, every coefficient is (1024, 0) and the loop is
 disabled. The weight registers are loaded from set 0 once, with reads at R5 and R6 and the load at R7 (see
 below), so a sample accepted at R5 already uses set 0.
+
+Lane enable
+-----------
+
+``LANE_ENABLE`` is new in release 1.1. In release 1.0 the address 0x105 is unmapped and reads 0, while
+release 1.1 reads 0x0000FFFF after a core reset. Bit k of each mask enables lane k. The host writes the
+pending mask, and the datapath and the loop use the active mask, which takes the pending one at set points. A
+write changes only the pending mask, and bits [31:8] of the written data are ignored.
+
+The rules, which the model and the bench follow exactly:
+
+1. A write sets the pending mask at its edge W, like every core register.
+2. At E2 of every accepted sample S, the active mask takes the pending mask as it stood before that edge if
+   either of these holds:
+
+   - the symbol timer was not running before that edge. With the timer stopped or armed, the first sample
+     whose E2 follows a write therefore takes it. The anchor sample takes it too, because the timer starts
+     running only at the anchor sample's E2.
+   - S is the last sample of its symbol. This is exactly the edge at which a pending set switch takes effect,
+     and the mask is taken there whether or not a set is pending.
+
+   Otherwise the active mask is unchanged. A write at exactly S's E2 is taken at the next take.
+3. A sample uses the active mask as it stood before its own E2, for every one of its beams, so a mask change
+   never splits a sample. A symbol's last sample still uses the old mask, and the next accepted sample is the
+   first with the new one. That is the same sample that is first to use a newly switched set, so a lane change
+   and a set computed for it start together. A disabled lane's term in every beam is zero, exactly as if all
+   its weights were zero. The other terms, the rounding and the saturation are unchanged, and so are the
+   latencies (13 and 16 cycles) and the four cycles a beam set.
+4. The loop latches the active mask at E2 of a block's last sample, as it stood before that edge, together with
+   the step shift and the stall threshold. At the commit, lane k (1 to 7) is updated, and may set its
+   ``stalled`` bit, only if latched bit k and latched bit 0 are both 1. While lane 0's bit is 0 no lane is
+   updated (the specification's release 1.1 section gives the host's procedure for that case).
+5. A change of bit k of the active mask from 0 to 1 at edge X counts as an override of lane k at X, and a
+   change of bit 0 as an override of every lane, under the override rule of the block and loop section. The
+   updates of that lane from blocks whose first sample was captured at or before X are cancelled, a commit at
+   X included, and they set no stall bit. No coefficient changes.
+6. A disabled lane's correction and correlator keep running, so its snapshot still shows its subarray, and its
+   coefficient can still be overridden.
+7. A core reset sets the pending mask, the active mask and the loop's latched mask to 0xFF. A register-side
+   reset leaves all three alone.
+
+For example, the host disables lane 3 and requests set 5, computed for seven lanes, in the same normal symbol
+of 2,192 samples, with the timer running. The mask write lands at sample 1,000, and ``LANE_ENABLE`` reads
+0x0000FFF7 from then on. Every sample up to 2,191 still uses all eight lanes and the old set. At E2 of sample
+2,191, the symbol's last, the active mask becomes 0xF7 and set 5 becomes active. The first sample of the next
+symbol is the first without lane 3 and with set 5, and ``LANE_ENABLE`` reads 0x0000F7F7 from that edge.
+
+With the timer stopped and samples four cycles apart, take sample n captured at E1 and a write at its E4. Sample
+n+1 is captured at n's E5, and its E2, which is n's E6, takes the new mask. Sample n+1 still uses the old mask,
+and n+2 is the first with the new one. A write at exactly n's E6 is taken one sample later, and n+3 is then the
+first with it.
+
+When lane requests meet
+~~~~~~~~~~~~~~~~~~~~~~~
+
+As for the other core registers, the host cannot place a write at a chosen edge, so a test should expect
+either side of each boundary.
+
+======================================================== =====================================================================
+Requests                                                 Outcome
+======================================================== =====================================================================
+mask write and a symbol's last sample, timer running     taken at this boundary if written before the last sample's E2, otherwise at the next symbol's last sample, a whole symbol later
+mask write, timer stopped or armed                       taken at E2 of the first accepted sample whose E2 comes after the write. That sample uses the old mask and the next accepted sample the new one
+mask write at a sample's E2, timer not running           taken at the next accepted sample's E2
+two mask writes before a take                            the later one is taken and the earlier one is never used
+mask write and a set switch in one symbol                both take effect with the first sample of the next symbol
+mask write and a set switch, timer not running           the mask is taken at the next sample. The set stays pending until the timer runs
+mask write and the anchor sample                         taken by the anchor sample if written before its E2, and used from the sample after it. A write at the anchor sample's E2 is taken at the end of the anchor's symbol, because the timer runs from that edge
+``timer_enable`` written 0 at W                          every accepted sample whose E2 comes after W takes the pending mask
+symbol length 0 or 1                                     every sample is the last of its symbol, so every sample takes the pending mask
+mask change and the beams of one sample                  never split. Every beam uses the mask as it stood before the sample's E2
+dropped sample                                           takes nothing and uses nothing
+lane k off at a block's last sample                      latched bit k is 0, so lane k is not updated and sets no stall bit. The other lanes update normally
+lane 0 off at a block's last sample                      no lane is updated and no stall bit is set
+lane k (1 to 7) back, bit k from 0 to 1 at edge X        an override of lane k at X. Every update of lane k from a block whose first sample was captured at or before X is cancelled, one committing at X included, and sets no stall bit. The coefficient is unchanged
+lane 0 back at edge X                                    the same for every lane 1 to 7
+lane back at E2 of a block's first sample                that block's updates of the lane are cancelled, because its first sample was captured at E1, before the rise
+mask change between a block's last sample and its commit the latched mask decides. A rise in that time, the commit edge included, cancels the update as above
+lane back and a coefficient override in one edge         both cancel by the same rule, and the override's value is written
+override of a disabled lane                              written and used by the lane's correction and correlator. The lane stays out of the beams
+snapshot of a disabled lane                              shows its subarray, because the correlator keeps running
+read of ``LANE_ENABLE`` and a take                       the active field shows the mask before or after the take, order free
+core reset                                               all three masks return to 0xFF. The timer is disarmed by the reset, so until it runs again a write is taken at the next accepted sample
+register-side reset                                      the masks are unchanged
+======================================================== =====================================================================
 
 Resets
 ------
