@@ -329,7 +329,7 @@ mask write at a sample's E2, timer not running           taken at the next accep
 two mask writes before a take                            the later one is taken and the earlier one is never used
 mask write and a set switch in one symbol                both take effect with the first sample of the next symbol
 mask write and a set switch, timer not running           the mask is taken at the next sample. The set stays pending until the timer runs
-mask write and the anchor sample                         taken by the anchor sample if written before its E2, and used from the sample after it. A write at the anchor sample's E2 is taken at the end of the anchor's symbol, because the timer runs from that edge
+mask write and the anchor sample                         taken by the anchor sample if written before its E2, and used from the sample after it. A write at the anchor sample's E2 is taken at the first symbol end after the anchor sample, because the timer runs from that edge
 ``timer_enable`` written 0 at W                          every accepted sample whose E2 comes after W takes the pending mask
 symbol length 0 or 1                                     every sample is the last of its symbol, so every sample takes the pending mask
 mask change and the beams of one sample                  never split. Every beam uses the mask as it stood before the sample's E2
@@ -375,7 +375,8 @@ When requests meet
 
 Where two requests reach the same register or resource in one edge, the outcome below holds. Because the
 register port is asynchronous to the core, the host cannot place a core-side write at a chosen edge, and a
-test should expect either side of each boundary.
+test should expect either side of each boundary. The cases of the release 1.1 lane enable are listed in
+its own section (lane enable).
 
 ============================================== ===========================================================================
 Requests                                       Outcome
