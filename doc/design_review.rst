@@ -91,8 +91,8 @@ Second review
    * - S5
      - The pilot phase at a block start is undefined.
      - medium
-     - The seed is reloaded at every block start. Blocks start only at a   ` window's first sample or directly after a full block.
-     - `blocks``
+     - The seed is reloaded at every block start. Blocks start only at a window's first sample or directly after a full block.
+     - ``blocks``
    * - S6
      - A stalled lane keeps a small nonzero correlation and is never flagged.
      - medium
