@@ -551,8 +551,8 @@ sample. The datapath latency (13 cycles), the loop latency (16 cycles) and the f
 unchanged.
 
 The mask is taken at E2 of a symbol's last sample, the edge at which a pending set switch takes effect,
-because the host will usually change the lanes and the weights together. A beam set computed for seven lanes is wrong for eight, and the other way
-round, so both must start with the same sample. With the timer running, a symbol's last sample still uses the
+because the host will usually change the lanes and the weights together. A beam set computed for seven lanes
+is wrong for eight, and the other way round, so both must start with the same sample. With the timer running, a symbol's last sample still uses the
 old mask and the old set, and the next accepted sample is the first with both new ones. With the timer stopped
 or armed there is no boundary to wait for, and the mask is taken at the next sample. A set switch still waits
 for the timer in that case, so a host that wants a lane change and a set switch to start together must have
@@ -569,9 +569,9 @@ threshold. At the commit, lane k (1 to 7) is updated, and may set its stall bit,
 and lane 0's latched bit are both 1.
 
 A lane that is enabled again falls under the override rule. The active mask changing bit k from 0 to 1 counts
-as an override of lane k at that edge, and a change of bit 0 as an override of every lane. The updates from
-blocks that began before the lane came back are then cancelled, because their correlations include samples
-from the time the lane was off. Such a rise writes no coefficient and sets no stall bit.
+as an override of lane k at that edge, and the same change of bit 0 as an override of every lane. The updates
+from blocks whose first sample came at or before that edge are then cancelled, because their correlations
+include samples from the time the lane was off. Such a rise writes no coefficient and sets no stall bit.
 
 Here is what the rule prevents. Take every lane converged at full scale (c = 1,024, r = 1,022, L = 256) and
 subarray 0 delivering zeros while lane 0 is off. If lane 0 is enabled after 200 of a block's 256 pilot samples,
@@ -580,8 +580,8 @@ d = -1,593, and its coefficient would fall to -569. A lane k that came back the 
 a zero update at a large error and set a false stall bit. With the rule, the rise cancels the updates of that
 block, and the first block that starts after the rise updates normally.
 
-Limit: lane 0 is the reference
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Lane 0 as the reference
+~~~~~~~~~~~~~~~~~~~~~~~
 
 The requirements fix lane 0 as the loop's reference. While lane 0's bit is 0 the reference is gone and no lane
 is updated. The host must therefore bring lane 0 back, or hold lanes 1 to 7 itself by override, while
