@@ -268,7 +268,7 @@ Lane enable
 
 ``LANE_ENABLE`` is new in release 1.1. In release 1.0 the address 0x105 is unmapped and reads 0, while
 release 1.1 reads 0x0000FFFF after a core reset. Bit k of each mask enables lane k. The host writes the
-pending mask, and the datapath and the loop use the active mask, which takes the pending one at set points. A
+pending mask, and the datapath and the loop use the active mask, which takes the pending one at the edges given below. A
 write changes only the pending mask, and bits [31:8] of the written data are ignored.
 
 The rules, which the model and the bench follow exactly:
@@ -280,7 +280,7 @@ The rules, which the model and the bench follow exactly:
    - the symbol timer was not running before that edge. With the timer stopped or armed, the first sample
      whose E2 follows a write therefore takes it. The anchor sample takes it too, because the timer starts
      running only at the anchor sample's E2.
-   - S is the last sample of its symbol. This is exactly the edge at which a pending set switch takes effect,
+   - S is the last sample of its symbol. This is the edge at which a pending set switch takes effect,
      and the mask is taken there whether or not a set is pending.
 
    Otherwise the active mask is unchanged. A write at exactly S's E2 is taken at the next take.
@@ -294,8 +294,8 @@ The rules, which the model and the bench follow exactly:
    the step shift and the stall threshold. At the commit, lane k (1 to 7) is updated, and may set its
    ``stalled`` bit, only if latched bit k and latched bit 0 are both 1. While lane 0's bit is 0 no lane is
    updated (the specification's release 1.1 section gives the host's procedure for that case).
-5. A change of bit k of the active mask from 0 to 1 at edge X counts as an override of lane k at X, and a
-   change of bit 0 as an override of every lane, under the override rule of the block and loop section. The
+5. A change of bit k of the active mask from 0 to 1 at edge X counts as an override of lane k at X, and the
+   same change of bit 0 as an override of every lane, under the override rule of the block and loop section. The
    updates of that lane from blocks whose first sample was captured at or before X are cancelled, a commit at
    X included, and they set no stall bit. No coefficient changes.
 6. A disabled lane's correction and correlator keep running, so its snapshot still shows its subarray, and its
