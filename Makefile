@@ -7,7 +7,7 @@ SHELL := /bin/bash
 
 VARIANT ?= base
 N_ENGINES ?=
-THREADS ?= 8
+THREADS ?= 12
 PLACE_DENSITY ?= 0.60
 
 BUILD := build/flow/$(VARIANT)
@@ -18,8 +18,15 @@ STAMPS := $(BUILD)/stamps
 PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 
-RTL_FILES ?= $(shell if [ -f design.json ]; then \
-  $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; \
+# The eco variant is release 1.1, whose RTL is the patched copy that mk/eco.mk makes.
+ifeq ($(VARIANT),eco)
+ifeq ($(wildcard build/eco/design.json),)
+$(error the eco variant needs build/eco/design.json, which make eco-src writes)
+endif
+endif
+DESIGN_JSON := $(if $(filter eco,$(VARIANT)),build/eco/design.json,design.json)
+RTL_FILES ?= $(shell if [ -f $(DESIGN_JSON) ]; then \
+  $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))'; \
   else ls rtl/*.sv 2>/dev/null; fi)
 VIEWS := views/sram_1w1r_64x64.lef $(foreach corner,ss tt ff,views/sram_1w1r_64x64_$(corner).lib) views/sram_1w1r_64x64.v
 FUNC_SDC := flow/constraints/func.sdc
@@ -75,6 +82,10 @@ $(BUILD)/synth.v: $(STAMPS)/synth.md5
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 
 synth: $(BUILD)/synth.v
+
+# The eco variant starts from the base variant's final database, so it has no stages of its own up
+# to routing.
+ifneq ($(VARIANT),eco)
 
 # floorplan
 $(STAMPS)/floorplan.md5: $(BUILD)/synth.v FORCE
@@ -141,6 +152,14 @@ $(BUILD)/7_route.odb: $(STAMPS)/route.md5
 
 route: $(BUILD)/7_route.odb
 
+# The route stage's own report reads the SDC before the SPEF; this one reads them the other way round.
+$(REPORTS)/route_summary_extracted.rpt: $(BUILD)/7_route.odb flow/route_report.tcl
+	ODB_IN=$< SPEF=$(BUILD)/7_route.spef SDC=$(FUNC_SDC) THREADS=$(THREADS) REPORTS_DIR=$(REPORTS) \
+	  $(OPENROAD) flow/route_report.tcl 2>&1 | tee $(LOGS)/route_report.log
+	test -s $@
+
+route-report: $(REPORTS)/route_summary_extracted.rpt
+
 # The ECO stage repairs what extraction shows on the routed database; it passes the database on
 # unchanged when setup and hold are within their margins.
 $(STAMPS)/eco.md5: $(BUILD)/7_route.odb FORCE
@@ -150,6 +169,8 @@ $(BUILD)/7_2_eco.odb: $(STAMPS)/eco.md5
 	$(call stage,flow/eco.tcl,ODB_IN=$(BUILD)/7_route.odb SPEF=$(BUILD)/7_route.spef SDC=$(FUNC_SDC) ODB_OUT=$@)
 
 eco: $(BUILD)/7_2_eco.odb
+
+endif
 
 $(STAMPS)/finish.md5: $(BUILD)/7_2_eco.odb FORCE
 	$(call stamp,$< flow/finish.tcl flow/setup.tcl views/sram_1w1r_64x64.lef,)
@@ -162,7 +183,7 @@ $(REPORTS)/final.png: $(BUILD)/6_final.odb flow/image.tcl
 
 finish: $(BUILD)/6_final.odb $(REPORTS)/final.png
 
-.PHONY: stitch cts route eco finish
+.PHONY: stitch cts route route-report eco finish
 
 # checks
 check-floorplan: $(BUILD)/5_place.odb
@@ -247,13 +268,15 @@ final-report: finish
 	    scripts/port_skew.tcl 2>&1 | tee $(FINAL_CHECKS)/port_skew_$$corner.log; \
 	done
 
-include mk/tree.mk mk/handoff.mk
+include mk/tree.mk mk/handoff.mk mk/eco.mk
 
 # Every result from the committed files: the layout, its own checks, the tree page, the hand-off
 # views with their read-back check, and the full sign-off run. The command runs last, so that the
 # own checks' reports are in place when it is read. SIGNOFF_ARGS=--release runs the release bars, which
 # compare the figures with runs/signoff.csv, so --record must go in a sign-off run of its own.
-signoff: scan-sim scan-sim-bad reset-x-final final-report tree-doc tree-doc-bad check-handoff check-handoff-bad
+signoff: scan-sim scan-sim-bad reset-x-final final-report tree-doc tree-doc-bad check-handoff check-handoff-bad \
+  route-report release11
 	$(MAKE) --no-print-directory signoff-run
+	$(MAKE) --no-print-directory eco-signoff-run
 
 .PHONY: signoff signoff-run scan-sim scan-sim-bad reset-x-final final-report

@@ -28,10 +28,34 @@ reset_reg     register reset in mid-traffic and during a pending switch, 38 phas
               it (R3, S1)
 spacing       samples one to three cycles apart, counter saturation, unmapped addresses, reset values,
               test-mode reset bypass
+lane_edges    ``LANE_ENABLE`` field masks, a write landing on every edge from E1 to E10 of a sample with
+              the timer stopped, dropped samples, all eight lanes off
+lane_symbols  takes while the timer is armed and at the anchor sample, a mask and a set switch asked for
+              in one symbol, writes at E1 and E2 of a symbol's last sample, the timer stopped with a mask
+              pending
+lane_loop     lanes 3 and 0 turned on mid-block, lane 0 off for several blocks, the mask latched before
+              the take of a block's last sample, a lane turned on 13, 14 and 15 cycles after a block end
+              (the commit edge), override and snapshot of a disabled lane
+lane_resets   core reset and register-side reset with a mask pending, in mid-traffic and against a mask
+              write at every phase
 ============= =======================================================================================
 
 Every run prints ``FIGURE datapath_latency_cycles 13``. The workload prints ``FIGURE cycles_per_beam_set 4``
-and the loop run ``FIGURE loop_latency_cycles 16``. The eight runs take about 1 s of simulation together.
+and the loop run ``FIGURE loop_latency_cycles 16``. The twelve runs take about 1.5 s of simulation together.
+
+Writes at a given edge
+----------------------
+
+The register port is asynchronous to the core, so a case file cannot name the edge at which a core-side
+write lands. In simulation the two clocks keep a fixed phase, and the write lag (from the first ``clk_core``
+edge after ``reg_req`` rises to the edge at which the core register takes the value) is the same for every
+write. The ``lane_*`` runs that need exact edges measure it first. Four coefficient overrides are launched at
+a known ``clk_reg`` edge, with a probe sample every four cycles at a different phase for each, and every probe
+is classified by its beats as corrected with the old or the new coefficient. Samples captured after the
+write's edge use the new value, so the four phases together give the lag to one edge, and the bench fails if
+the probes disagree. Later timed writes are launched on a ``clk_reg`` edge and their stream is started so
+that the write lands on the edge that the case names, and the bench checks the launch against the measured
+lag. The runs print ``FIGURE core_write_lag_cycles 5``.
 
 Sign-off function checks
 ------------------------
@@ -109,6 +133,13 @@ Known weaknesses
 - A lane near 90, 180 or 270 degrees at full scale overshoots into saturation and takes up to 265 blocks to
   settle (``model/convergence.py``).
 - A core-side write in flight when ``rst_reg_n`` falls takes effect once or not at all.
+- Timed writes rest on the coefficient override's edge. An RTL in which both ``COEFF`` and
+  ``LANE_ENABLE`` acted one edge away from their rules, in the same direction, would move the measured lag
+  and pass.
+- The loop's latched lane mask is reset by a core reset, but every block end sets it before it is used,
+  so no run can observe the reset value.
+- The engine count comes from ``ID``, so with ``N_ENGINES`` = 1 only the ``.n1`` cases run. The ``.n2`` cases
+  are generated from the same model and have not been run against a two-engine build.
 - The SRAM views are the project's estimates, not a characterized memory.
 - ``check_handoff.tcl`` compares only the worst figure of each port group, so a wrong arc that is not
   the worst of its group would pass. The Liberty models hold the latest clock-to-output only, and carry
