@@ -231,7 +231,7 @@ check-reset-x:
 	scripts/check_reset_x.sh --short
 
 # The test command of the project: function checks beside the flow through placement.
-ci: ci-function ci-flow ci-early check-reset-x
+ci: ci-function ci-flow ci-early check-reset-x ci-eco-function
 
 .PHONY: ci ci-function ci-early check-reset-x
 

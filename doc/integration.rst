@@ -117,6 +117,34 @@ The 12 flip-flops of the synchronizers are on no chain. The ASAP7 scan flip-flop
 output, so a chain inverts at every stage and the pattern at ``scan_out`` is the input inverted once per
 flip-flop.
 
+Release 1.1 adds its 48 flip-flops to the core chains. Each new flip-flop sits between two flip-flops of
+its own clock leaf, so the chains keep their order elsewhere, and the chain lengths become:
+
+===== ====================== ======================
+Chain Release 1.0 length      Release 1.1 length
+===== ====================== ======================
+0     305                    315
+1     305                    305
+2     305                    315
+3     305                    313
+4     305                    312
+5     305                    309
+6     305                    305
+7     306                    307
+8     305                    305
+9     305                    305
+10    305                    305
+11    305                    307
+12    305                    307
+13    305                    307
+14    305                    307
+15    306                    306
+16    205                    205
+===== ====================== ======================
+
+The release 1.1 lengths are those of the ECO stage's chain report (``scan_chains.rpt`` of the eco
+variant), which the scan shift simulation reads.
+
 Each ``scan_out`` passes through an AND with ``test_mode`` beside its chain's last flip-flop, and a buffer
 at its pin drives the port. It is 0 while ``test_mode`` is 0, and it shows the chain's last stage in test
 mode, where it is undefined until a full chain length has been shifted in. ``test_mode`` must be treated

@@ -31,17 +31,18 @@ spacing       samples one to three cycles apart, counter saturation, unmapped ad
 lane_edges    ``LANE_ENABLE`` field masks, a write landing on every edge from E1 to E10 of a sample with
               the timer stopped, dropped samples, all eight lanes off
 lane_symbols  takes while the timer is armed and at the anchor sample, a mask and a set switch asked for
-              in one symbol, writes at E1 and E2 of a symbol's last sample, the timer stopped with a mask
-              pending
-lane_loop     lanes 3 and 0 turned on mid-block, lane 0 off for several blocks, the mask latched before
-              the take of a block's last sample, a lane turned on 13, 14 and 15 cycles after a block end
-              (the commit edge), override and snapshot of a disabled lane
+              in one symbol, writes at E1 and E2 of a symbol's last sample, a stop landing at E1 and E2
+              of a sample with a mask pending
+lane_loop     lanes 3 and 0 turned on mid-block, lane 0 off for several blocks, lane 3 turned on by the
+              take just before a block and by its first two samples, the mask latched before the take of
+              a block's last sample, a lane turned on at the edge of its update's commit and one edge
+              either side, override and snapshot of a disabled lane
 lane_resets   core reset and register-side reset with a mask pending, in mid-traffic and against a mask
               write at every phase
 ============= =======================================================================================
 
 Every run prints ``FIGURE datapath_latency_cycles 13``. The workload prints ``FIGURE cycles_per_beam_set 4``
-and the loop run ``FIGURE loop_latency_cycles 16``. The twelve runs take about 1.5 s of simulation together.
+and the loop run ``FIGURE loop_latency_cycles 16``. The twelve runs take about 1 s of simulation together.
 
 Writes at a given edge
 ----------------------
@@ -64,6 +65,12 @@ The function checks of the full sign-off run r08 (commit c540c7f) passed: lines 
 mutants 29 of 30 over all modules and 19 of 20 in control logic. Gate-level simulation did not run in r08,
 because the final netlist did not read (its clock padding nets bore their buffers' names). Run r09 is the
 first with a readable final netlist.
+
+With the lane enable of release 1.1, the function checks passed on that release's RTL and bench: lines 100%
+(591 of 591), branches 98.54% (270 of 274, the four misses all in code that release 1.1 leaves as it was),
+mutants 29 of 30 over all modules and 19 of 20 in control logic, with the two survivors described below.
+A second draw (``--seed 1``) caught 29 of 30 and 20 of 20. Its survivor inverts the read enable of a
+weight memory, which release 1.1 does not touch. The twelve runs took 1.0 s of simulation.
 
 Crossings are listed in the sign-off configuration: the two resets (reset scheme, functional mode), the
 register side's synchronizer on ``rst_core_n``, the bridge's request and acknowledge (two-flop
@@ -138,8 +145,8 @@ Known weaknesses
   and pass.
 - The loop's latched lane mask is reset by a core reset, but every block end sets it before it is used,
   so no run can observe the reset value.
-- The engine count comes from ``ID``, so with ``N_ENGINES`` = 1 only the ``.n1`` cases run. The ``.n2`` cases
-  are generated from the same model and have not been run against a two-engine build.
+- The engine count comes from ``ID``, so sign-off, which builds ``N_ENGINES`` = 1, runs only the ``.n1``
+  cases. The twelve ``.n2`` cases of release 1.1 passed against a two-engine build made outside sign-off.
 - The SRAM views are the project's estimates, not a characterized memory.
 - ``check_handoff.tcl`` compares only the worst figure of each port group, so a wrong arc that is not
   the worst of its group would pass. The Liberty models hold the latest clock-to-output only, and carry

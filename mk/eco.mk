@@ -55,3 +55,10 @@ release11: finish build/eco/design.json
 
 eco-signoff-run: release11
 	signoff run signoff/koel_dbf_eco.toml --out build/signoff/eco -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+# bench, coverage and mutants of the patched copy, in the test command
+ci-eco-function: build/eco/design.json
+	signoff run signoff/koel_dbf_eco.toml --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/ci-eco-function -j $(SIGNOFF_JOBS)
+
+.PHONY: ci-eco-function
