@@ -270,13 +270,18 @@ final-report: finish
 
 include mk/tree.mk mk/handoff.mk mk/eco.mk
 
-# Every result from the committed files: the layout, its own checks, the tree page, the hand-off
-# views with their read-back check, and the full sign-off run. The command runs last, so that the
-# own checks' reports are in place when it is read. SIGNOFF_ARGS=--release runs the release bars, which
-# compare the figures with runs/signoff.csv, so --record must go in a sign-off run of its own.
+# Every result from the committed files: release 1.0's layout, its own checks, the tree page and the
+# hand-off views with their read-back check, then release 1.1's ECO on that database with the same
+# checks and views (mk/eco.mk), and last the full sign-off run of each release, side by side. The
+# command runs last, so that the own checks' reports are in place when it is read. SIGNOFF_ARGS=--release
+# runs the release bars, which compare the figures with runs/signoff.csv, so --record must go in a
+# sign-off run of its own.
 signoff: scan-sim scan-sim-bad reset-x-final final-report tree-doc tree-doc-bad check-handoff check-handoff-bad \
   route-report release11
-	$(MAKE) --no-print-directory signoff-run
-	$(MAKE) --no-print-directory eco-signoff-run
+	$(MAKE) --no-print-directory -j2 signoff-runs
+
+signoff-runs: signoff-run eco-signoff-run
+
+.PHONY: signoff-runs
 
 .PHONY: signoff signoff-run scan-sim scan-sim-bad reset-x-final final-report

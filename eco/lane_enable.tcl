@@ -462,11 +462,13 @@ set channel [open $reports_dir/eco_patch_plan.rpt w]
 puts $channel "# LANE_ENABLE patch on [file tail $::env(ODB_IN)]: each inserted gate and the release 1.0 net it cuts"
 puts $channel "# Slacks are in ps from that database's extracted parasitics: setup at SS and hold at FF through the net's driver."
 puts $channel "# A cut is judged to fit when its setup slack leaves 25 ps, the delay of a two-input gate and its wire at SS."
+puts $channel "# A cell with no cut drives only new nets, and reads release 1.0 nets only as added loads (the taps below)."
 puts $channel [format "%-30s %-22s %-18s %-40s %8s %8s %s" cell master purpose cut_net setup hold verdict]
 set tight 0
 foreach entry $plan {
   lassign $entry name master purpose cut setup hold
   if {$cut eq ""} {
+    puts $channel [format "%-30s %-22s %-18s %-40s %8s %8s %s" $name $master $purpose "(no cut)" - - -]
     continue
   }
   set verdict [expr {[string is double -strict $setup] && $setup >= 25.0 ? "fits" : "tight"}]
