@@ -1,7 +1,7 @@
 # Read-back of the hand-off views against flat timing of the final database
 #
-# Each corner is timed in sessions of its own, as the views were written: STEP=flat and STEP=model
-# with CORNER=ss or ff, then STEP=compare for the table.
+# Each mode and corner is timed in sessions of its own, as the views were written: STEP=flat and
+# STEP=model with MODE=func or shift and CORNER=ss or ff, then STEP=compare for the table.
 
 proc fail {message} {
   puts "check_handoff: FAIL $message"
@@ -28,33 +28,42 @@ set step [need STEP]
 set work [need WORK]
 file mkdir $work
 
-# Port groups and the figures taken from each, in report order
-set input_groups {sa {sa_data[*] sa_valid sa_pilot} reg_in {reg_req reg_we reg_addr[*] reg_wdata[*]}}
-set output_groups {bm {bm_data[*] bm_index[*] bm_valid} reg_out {reg_rdata[*] reg_ack}}
-
 # Differences come only from the model's output-load table and the five digits that the Liberty keeps
 # (one corner, same parasitics, no derates), so a larger gap is a wrong view, not rounding. 2 ps is a
 # quarter of the hold uncertainty; 1% covers the longer insertion and clock-to-output figures.
 set tolerance_ps 2.0
 set tolerance_share 0.01
+set clock_ports {clk_core clk_reg}
 
-# Same clocks and port budgets on both sides. The views carry no derates and no input driver, so the
-# flat side is timed without them as well; the budgets count from the clock edge at the port, since
-# the reference registers of the block's own constraints are not visible in the model.
-proc constrain {} {
-  create_clock -name clk_core -period 1000 [get_ports clk_core]
-  create_clock -name clk_reg -period 5000 [get_ports clk_reg]
-  set_propagated_clock [all_clocks]
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
-  foreach {group patterns} $::input_groups {
-    set clock [expr {$group eq "sa" ? "clk_core" : "clk_reg"}]
-    set_input_delay -clock $clock 0 [get_ports $patterns]
+# Same clocks and port delays on both sides. The views carry no derates and no input driver, so the
+# flat side is timed without them as well; the figures count from the clock edge at the port, since
+# the reference registers of the block's own constraints are not visible in the model. Both clocks
+# get one period, so that every path, across the domains too, starts and ends on edges at 0. No
+# figure compared depends on the period.
+# The constraints go through read_sdc: OpenSTA's exception commands look for the file and line
+# that they come from, and fail when called from a proc of a script run directly by openroad.
+proc constrain {mode} {
+  set period [expr {$mode eq "func" ? 1000 : 10000}]
+  set lines [list \
+    "create_clock -name clk_core -period $period \[get_ports clk_core\]" \
+    "create_clock -name clk_reg -period $period \[get_ports clk_reg\]" \
+    "set_propagated_clock \[all_clocks\]"]
+  # The shift model is written with scan_en and test_mode free (see scripts/handoff_views.tcl).
+  if {$mode eq "func"} {
+    lappend lines "set_case_analysis 0 \[get_ports {scan_en test_mode}\]"
+    # the functional SDC's bound on the reset pins, which the model's reset arcs carry
+    lappend lines \
+      "set_max_delay 1000 -ignore_clock_latency -from \[get_ports {rst_core_n rst_reg_n}\]" \
+      "set_false_path -hold -from \[get_ports {rst_core_n rst_reg_n}\]"
   }
-  foreach {group patterns} $::output_groups {
-    set clock [expr {$group eq "bm" ? "clk_core" : "clk_reg"}]
-    set_output_delay -clock $clock 0 [get_ports $patterns]
-  }
-  set_load 4 [all_outputs]
+  lappend lines \
+    "set_input_delay -clock clk_core 0 \[get_ports * -filter {direction == input && name != clk_core && name != clk_reg}\]" \
+    "set_load 4 \[all_outputs\]"
+  set file $::work/compare_$mode.sdc
+  set channel [open $file w]
+  puts $channel [join $lines \n]
+  close $channel
+  read_sdc $file
 }
 
 proc read_corner_libraries {corner} {
@@ -68,50 +77,67 @@ proc read_corner_libraries {corner} {
   }
 }
 
-# Port figures in ps, worst over the group: setup and hold as the model's check arcs define them
-# (data delay against the capture clock's insertion, plus the register's margin), and the clock to
-# output at the port. The second value names the register, or SRAM, at the far end.
+# Port figures in ps, keyed by figure, port and clock. Setup and hold as the model's check arcs define
+# them (data delay against the capture clock's insertion, plus the register's margin), the worst over
+# the registers that the input reaches; path ends without a capture clock get no arc in the model
+# either. Outputs give their earliest and latest arrival from each clock's registers, and apart from
+# those the arrival from the inputs. The last value names the register at the far end.
 proc port_figures {} {
   set figures {}
-  foreach {group patterns} $::input_groups {
-    foreach {side key} {max setup min hold} {
-      set worst ""
-      foreach path_end [find_timing_paths -from [get_ports $patterns] -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
-        set data [$path_end data_arrival_time]
-        set clock [$path_end target_clk_delay]
-        set margin [$path_end margin]
-        set value [expr {1e12 * ($side eq "max" ? $data - $clock + $margin : $clock - $data + $margin)}]
-        if {$worst eq "" || $value > $worst} {
-          set worst $value
-          set far [[$path_end pin] instance]
-        }
+  foreach port [get_ports * -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {$name in $::clock_ports} {
+      continue
+    }
+    foreach path_end [find_timing_paths -from $port -path_delay min_max -group_path_count 1000000 -endpoint_path_count 1] {
+      set clock [$path_end target_clk]
+      if {$clock eq "NULL" || $clock eq ""} {
+        continue
       }
-      if {$worst eq ""} {
-        fail "no $key path from the ${group} ports"
+      set data [$path_end data_arrival_time]
+      set delay [$path_end target_clk_delay]
+      set margin [$path_end margin]
+      if {[$path_end min_max] eq "max"} {
+        set key [list setup $name [get_name $clock]]
+        set value [expr {1e12 * ($data - $delay + $margin)}]
+      } else {
+        set key [list hold $name [get_name $clock]]
+        set value [expr {1e12 * ($delay - $data + $margin)}]
       }
-      dict set figures ${group}_$key [list $worst [get_full_name $far] [[$far liberty_cell] name]]
+      if {![dict exists $figures $key] || $value > [lindex [dict get $figures $key] 0]} {
+        dict set figures $key [list $value [get_full_name [[$path_end pin] instance]]]
+      }
     }
   }
-  foreach {group patterns} $::output_groups {
-    foreach {side key} {max late min early} {
-      set worst ""
-      foreach path_end [find_timing_paths -to [get_ports $patterns] -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
-        set value [expr {1e12 * [$path_end data_arrival_time]}]
-        if {$worst eq "" || ($side eq "max" ? $value > $worst : $value < $worst)} {
-          set worst $value
-          set start [[[$path_end path] start_path] pin]
-          set far [expr {[$start is_top_level_port] ? "" : [$start instance]}]
+
+  sta::worst_slack_cmd max
+  foreach port [get_ports * -filter "direction == output"] {
+    set name [get_full_name $port]
+    set vertex [lindex [[sta::find_pin $name] vertices] 0]
+    foreach {side key} {min early max late} {
+      foreach rf {rise fall} {
+        set paths [$vertex path_iterator $rf $side]
+        while {[$paths has_next]} {
+          set path [$paths next]
+          set start [[$path start_path] pin]
+          if {[$start is_top_level_port]} {
+            set figure [list input_$key $name -]
+            set far [get_full_name $start]
+          } else {
+            if {![regexp {^\S+ \S+ [\^v](?:min|max) (\S+) \^ } [$path tag] -> clock]} {
+              fail "unexpected launch {[$path tag]} at $name"
+            }
+            set figure [list $key $name $clock]
+            set far [get_full_name [$start instance]]
+          }
+          set value [expr {1e12 * [$path arrival]}]
+          if {![dict exists $figures $figure]
+              || ($side eq "min" ? $value < [lindex [dict get $figures $figure] 0] : $value > [lindex [dict get $figures $figure] 0])} {
+            dict set figures $figure [list $value $far]
+          }
         }
+        $paths finish
       }
-      if {$worst eq ""} {
-        fail "no $key path to the ${group} ports"
-      }
-      if {$side eq "max"} {
-        set ends [find_timing_paths -to [get_ports $patterns] -path_delay max -group_path_count 100000 -endpoint_path_count 1]
-        dict set figures ${group}_ports [list [llength $ends] "" ""]
-      }
-      set cell [expr {$far eq "" ? "" : [[$far liberty_cell] name]}]
-      dict set figures ${group}_$key [list $worst [expr {$far eq "" ? "" : [get_full_name $far]}] $cell]
     }
   }
   return $figures
@@ -120,7 +146,7 @@ proc port_figures {} {
 proc write_figures {file figures} {
   set channel [open $file w]
   dict for {key value} $figures {
-    puts $channel [list $key {*}$value]
+    puts $channel [list {*}$key {*}$value]
   }
   close $channel
 }
@@ -128,11 +154,12 @@ proc write_figures {file figures} {
 # flat timing of the final database
 if {$step eq "flat"} {
   set corner [need CORNER]
+  set mode [need MODE]
   read_corner_libraries $corner
   read_liberty [need_file $project_dir/views/sram_1w1r_64x64_$corner.lib]
   read_db [need_file [need ODB_IN]]
   read_spef [need_file [need SPEF]]
-  constrain
+  constrain $mode
   set figures [port_figures]
 
   # Clock arrival at the registers, the sinks of the model's insertion, and apart from them at the SRAMs
@@ -162,25 +189,27 @@ if {$step eq "flat"} {
       fail "no register reached by $clock"
     }
     set mean [expr {([tcl::mathop::+ {*}$early] + [tcl::mathop::+ {*}$late]) / (2.0 * [llength $late])}]
-    dict set figures ${clock}_insertion_min [list [tcl::mathfunc::min {*}$early] "[llength $late] registers" ""]
-    dict set figures ${clock}_insertion_max [list [tcl::mathfunc::max {*}$late] "[llength $late] registers" ""]
-    dict set figures ${clock}_insertion_mean [list $mean "[llength $late] registers" ""]
+    dict set figures [list insertion_min - $clock] [list [tcl::mathfunc::min {*}$early] "[llength $late] registers"]
+    dict set figures [list insertion_max - $clock] [list [tcl::mathfunc::max {*}$late] "[llength $late] registers"]
+    dict set figures [list insertion_mean - $clock] [list $mean "[llength $late] registers"]
     lassign [arrivals $sram_pins $clock] early late
     if {[llength $late] > 0} {
-      dict set figures ${clock}_sram_min [list [tcl::mathfunc::min {*}$early] "[llength $late] SRAM pins" sram_1w1r_64x64]
-      dict set figures ${clock}_sram_max [list [tcl::mathfunc::max {*}$late] "[llength $late] SRAM pins" sram_1w1r_64x64]
+      dict set figures [list sram_min - $clock] [list [tcl::mathfunc::min {*}$early] "[llength $late] SRAM pins"]
+      dict set figures [list sram_max - $clock] [list [tcl::mathfunc::max {*}$late] "[llength $late] SRAM pins"]
     }
   }
-  write_figures $work/flat_$corner.txt $figures
-  puts "check_handoff: flat figures at $corner in $work/flat_$corner.txt"
+  write_figures $work/flat_${mode}_$corner.txt $figures
+  puts "check_handoff: flat figures in $work/flat_${mode}_$corner.txt"
   exit
 }
 
 # the views in a one-instance top
 if {$step eq "model"} {
   set corner [need CORNER]
+  set mode [need MODE]
   set lef [need_file [need LEF]]
   set liberty [need_file [need LIBERTY]]
+  set early_liberty [need_file [need LIBERTY_EARLY]]
   read_lef [need_file $platform_dir/lef/asap7_tech_1x_201209.lef]
   read_lef $lef
   set master [[ord::get_db] findMaster koel_dbf]
@@ -241,7 +270,7 @@ if {$step eq "model"} {
     lappend declarations "  [dict get $directions $name] $range$name;"
     lappend connections "    .$name\($name\)"
   }
-  set top $work/koel_dbf_top_$corner.v
+  set top $work/koel_dbf_top_${mode}_$corner.v
   set channel [open $top w]
   puts $channel "module koel_dbf_top ([join [dict keys $buses] {, }]);"
   puts $channel [join $declarations \n]
@@ -249,26 +278,14 @@ if {$step eq "model"} {
   puts $channel "endmodule"
   close $channel
 
-  read_liberty $liberty
+  read_liberty -max $liberty
+  read_liberty -min $early_liberty
   read_verilog $top
   if {[catch {link_design koel_dbf_top} message]} {
     fail "cannot link the top on $liberty: $message"
   }
-  constrain
+  constrain $mode
   set figures [port_figures]
-
-  # Every input of a group must carry its check arcs; outputs are counted on both sides, since tied
-  # outputs (bm_index[0] and [2] with one engine) have none.
-  foreach {group patterns} $input_groups {
-    set ports [get_ports $patterns]
-    set reached {}
-    foreach path_end [find_timing_paths -from $ports -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-      dict set reached [get_full_name [$path_end pin]] 1
-    }
-    if {[dict size $reached] != [llength $ports]} {
-      fail "$liberty has setup arcs on [dict size $reached] of the [llength $ports] ${group} ports"
-    }
-  }
 
   # clock insertion as the model states it
   set text [read [set channel [open $liberty]]][close $channel]
@@ -281,11 +298,11 @@ if {$step eq "model"} {
       if {![regexp $pattern $body -> value]} {
         fail "no ${side}_clock_tree_path rise figure for $clock in $liberty"
       }
-      dict set figures ${clock}_insertion_$side [list $value "" ""]
+      dict set figures [list insertion_$side - $clock] [list $value ""]
     }
   }
-  write_figures $work/model_$corner.txt $figures
-  puts "check_handoff: model figures at $corner in $work/model_$corner.txt"
+  write_figures $work/model_${mode}_$corner.txt $figures
+  puts "check_handoff: model figures in $work/model_${mode}_$corner.txt"
   exit
 }
 
@@ -300,96 +317,145 @@ proc read_figures {file} {
     if {[string trim $line] eq ""} {
       continue
     }
-    if {[catch {lassign $line key value far cell}] || ![string is double -strict $value]} {
+    if {[catch {lassign $line figure port clock value far}] || [llength $line] != 5
+        || ![string is double -strict $value]} {
       fail "cannot parse \"$line\" in $file"
     }
-    dict set figures $key [list $value $far $cell]
+    dict set figures [list $figure $port $clock] [list $value $far]
   }
   close $channel
   return $figures
 }
 
-set rows {
-  sa_setup       {input setup, sa_*}              compare
-  sa_hold        {input hold, sa_*}               compare
-  reg_in_setup   {input setup, reg_* inputs}      compare
-  reg_in_hold    {input hold, reg_* inputs}       compare
-  bm_ports       {timed outputs, bm_*}            count
-  bm_late        {clock to output, bm_*}          compare
-  bm_early       {earliest clock to output, bm_*} note
-  reg_out_ports  {timed outputs, reg_* outputs}   count
-  reg_out_late   {clock to output, reg_* outputs} compare
-  reg_out_early  {earliest clock to output, reg_* outputs} note
-  clk_core_insertion_min  {clk_core insertion, earliest register} compare
-  clk_core_insertion_max  {clk_core insertion, latest register}   compare
-  clk_core_insertion_mean {clk_core mean register arrival}        bracket
-  clk_core_sram_min       {clk_core at the SRAMs, earliest}       flat
-  clk_core_sram_max       {clk_core at the SRAMs, latest}         flat
-  clk_reg_insertion_min   {clk_reg insertion, earliest register}  compare
-  clk_reg_insertion_max   {clk_reg insertion, latest register}    compare
-  clk_reg_insertion_mean  {clk_reg mean register arrival}         bracket
-  clk_reg_sram_min        {clk_reg at the SRAMs, earliest}        flat
-  clk_reg_sram_max        {clk_reg at the SRAMs, latest}          flat
+set labels {
+  setup        {input setup}
+  hold         {input hold}
+  early        {early clock to output}
+  late         {late clock to output}
+  input_early  {early input to output}
+  input_late   {late input to output}
+  insertion_min  {insertion, earliest register}
+  insertion_max  {insertion, latest register}
+  insertion_mean {mean register arrival}
+  sram_min     {at the SRAMs, earliest}
+  sram_max     {at the SRAMs, latest}
+}
+set order [dict keys $labels]
+
+proc allowed {value} {
+  expr {max($::tolerance_ps, $::tolerance_share * abs($value))}
 }
 
-set lines {}
-lappend lines [format "Tolerance %.1f ps or %.0f%% of the flat figure, whichever is larger" $tolerance_ps [expr {100 * $tolerance_share}]]
-lappend lines "Rows marked SRAM rest on the SRAM views, which are estimates."
-lappend lines ""
-lappend lines [format "%-6s %-42s %9s %9s %8s  %-6s %s" corner figure flat_ps model_ps diff_ps result note]
+# Every figure port by port; the summary keeps the largest difference of each figure and port group.
+set summary {}
+set details {}
 set failures 0
-foreach corner {ss ff} {
-  set flat [read_figures $work/flat_$corner.txt]
-  set model [read_figures $work/model_$corner.txt]
-  foreach {key label kind} $rows {
-    if {![dict exists $flat $key]} {
-      if {$kind eq "flat"} {
-        continue
-      }
-      fail "no $key figure at $corner from the database"
+foreach set [need SETS] {
+  lassign [split $set _] mode corner
+  set flat [read_figures $work/flat_$set.txt]
+  set model [read_figures $work/model_$set.txt]
+  foreach key [lsort -unique [concat [dict keys $flat] [dict keys $model]]] {
+    lassign $key figure port clock
+    if {![dict exists $labels $figure]} {
+      fail "unknown figure $figure in the $set figures"
     }
-    lassign [dict get $flat $key] flat_value far cell
-    set sram [expr {$cell eq "sram_1w1r_64x64" ? "SRAM " : ""}]
+    set group [expr {$port eq "-" ? $clock : [regsub {\[\d+\]$} $port {}]}]
+    set label "[dict get $labels $figure]"
+    set flat_text -
     set model_text -
-    set difference_text -
-    set note [expr {$far eq "" || [regexp {^\d+ } $far] ? $far : "at $far"}]
-    if {$kind eq "bracket"} {
+    set difference ""
+    set note ""
+    if {[dict exists $flat $key]} {
+      lassign [dict get $flat $key] flat_value far
+      set flat_text [format %.1f $flat_value]
+      set note $far
+    }
+    if {[dict exists $model $key]} {
+      set model_text [format %.1f [lindex [dict get $model $key] 0]]
+    }
+    if {$figure in {sram_min sram_max}} {
+      # The model has no SRAM pins; these rest on the SRAM views, which are estimates.
+      set result info
+    } elseif {$figure eq "insertion_mean"} {
       # The model states only the earliest and latest register; the mean must lie between them.
       foreach side {min max} {
-        set name [string map [list _mean _$side] $key]
+        set name [list insertion_$side - $clock]
         if {![dict exists $model $name]} {
-          fail "no $name figure at $corner from the model"
+          fail "no insertion_$side figure of $clock in the $set model"
         }
         set bound($side) [lindex [dict get $model $name] 0]
       }
       set middle [expr {($bound(min) + $bound(max)) / 2.0}]
       set result [expr {$flat_value >= $bound(min) && $flat_value <= $bound(max) ? "pass" : "FAIL"}]
       set model_text [format %.1f $middle]
-      set difference_text [format %+.1f [expr {$middle - $flat_value}]]
-      set note "model midpoint of [format %.1f $bound(min)] to [format %.1f $bound(max)]; $note"
-    } elseif {$kind eq "flat"} {
+      set difference [expr {$middle - $flat_value}]
+      set note "model midpoint of [format %.1f $bound(min)] to [format %.1f $bound(max)]"
+    } elseif {$figure eq "input_early" && [dict exists $flat $key]} {
+      # write_timing_model gives an input-to-output arc the latest delay only.
       set result info
-      set note "not in the model; $note"
+      set note "the model holds the latest delay only"
+    } elseif {![dict exists $model $key]} {
+      set result FAIL
+      set note "no arc in the model"
+    } elseif {![dict exists $flat $key]} {
+      set result FAIL
+      set note "the model has an arc that flat timing has no path for"
     } else {
-      if {![dict exists $model $key]} {
-        fail "no $key figure at $corner from the model"
-      }
-      set model_value [lindex [dict get $model $key] 0]
-      set difference [expr {$model_value - $flat_value}]
-      set model_text [format %.1f $model_value]
-      set difference_text [format %+.1f $difference]
-      set allowed [expr {$kind eq "count" ? 0 : max($tolerance_ps, $tolerance_share * abs($flat_value))}]
-      set result [expr {abs($difference) <= $allowed ? "pass" : "FAIL"}]
-      if {$kind eq "note"} {
-        # The model has one clock-to-output table, the latest path's, for early and late alike.
-        set result info
-        set note "the model holds the latest path only; $note"
-      }
+      set difference [expr {[lindex [dict get $model $key] 0] - $flat_value}]
+      set result [expr {abs($difference) <= [allowed $flat_value] ? "pass" : "FAIL"}]
     }
-    lappend lines [format "%-6s %-42s %9.1f %9s %8s  %-6s %s%s" $corner $label $flat_value $model_text \
-      $difference_text $result $sram $note]
+    set difference_text [expr {$difference eq "" ? "-" : [format %+.1f $difference]}]
+    lappend details [format "%-6s %-6s %-28s %-16s %-9s %9s %9s %8s  %-6s %s" $mode $corner $label $port $clock \
+      $flat_text $model_text $difference_text $result $note]
     if {$result eq "FAIL"} {
       incr failures
+      set reason [expr {$difference eq "" ? $note : "beyond the tolerance"}]
+      puts "check_handoff: FAIL $mode $corner $label of $port ($clock): flat $flat_text ps, model $model_text ps, $reason"
+    }
+
+    set row [list $mode $corner $figure $group $clock]
+    if {![dict exists $summary $row]} {
+      dict set summary $row [dict create ports 0 worst "" port "" flat "" model "" result $result]
+    }
+    set entry [dict get $summary $row]
+    dict incr entry ports
+    if {$difference ne "" && ([dict get $entry worst] eq "" || abs($difference) > abs([dict get $entry worst]))} {
+      dict set entry worst $difference
+      dict set entry port $port
+      dict set entry flat $flat_text
+      dict set entry model $model_text
+    }
+    if {$result eq "FAIL" || ([dict get $entry result] eq "info" && $result eq "pass")} {
+      dict set entry result $result
+    }
+    if {[dict get $entry port] eq "" && $result eq "info"} {
+      dict set entry flat $flat_text
+      dict set entry port $port
+    }
+    dict set summary $row $entry
+  }
+}
+
+set lines {}
+lappend lines [format "Tolerance %.1f ps or %.0f%% of the flat figure, whichever is larger, for every port and clock." \
+  $tolerance_ps [expr {100 * $tolerance_share}]]
+lappend lines "Each row gives the largest difference over the ports of a group; every port is in the list beside it."
+lappend lines "Rows marked info are not in the model (SRAM clock pins, early input-to-output delay)."
+lappend lines ""
+lappend lines [format "%-6s %-6s %-28s %-10s %-9s %5s %9s %9s %8s  %-6s %s" mode corner figure ports clock count \
+  flat_ps model_ps diff_ps result "worst port"]
+foreach set [need SETS] {
+  lassign [split $set _] mode corner
+  foreach figure $order {
+    dict for {row entry} $summary {
+      lassign $row row_mode row_corner row_figure group clock
+      if {$row_mode ne $mode || $row_corner ne $corner || $row_figure ne $figure} {
+        continue
+      }
+      set worst [dict get $entry worst]
+      lappend lines [format "%-6s %-6s %-28s %-10s %-9s %5d %9s %9s %8s  %-6s %s" $mode $corner [dict get $labels $figure] \
+        $group $clock [dict get $entry ports] [dict get $entry flat] [dict get $entry model] \
+        [expr {$worst eq "" ? "-" : [format %+.1f $worst]}] [dict get $entry result] [dict get $entry port]]
     }
   }
 }
@@ -398,8 +464,12 @@ set report [need REPORT]
 set channel [open $report w]
 puts $channel [join $lines \n]
 close $channel
+set channel [open [file rootname $report]_ports.rpt w]
+puts $channel [format "%-6s %-6s %-28s %-16s %-9s %9s %9s %8s  %-6s %s" mode corner figure port clock flat_ps model_ps diff_ps result note]
+puts $channel [join $details \n]
+close $channel
 puts [join $lines \n]
 if {$failures > 0} {
-  fail "$failures figures beyond the tolerance, see $report"
+  fail "$failures figures beyond the tolerance or without their arc, see $report"
 }
-puts "check_handoff: PASS every figure within the tolerance at SS and FF"
+puts "check_handoff: PASS every port figure within the tolerance in [need SETS]"
