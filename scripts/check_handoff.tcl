@@ -89,7 +89,9 @@ proc port_figures {} {
     if {$name in $::clock_ports} {
       continue
     }
-    foreach path_end [find_timing_paths -from $port -path_delay min_max -group_path_count 1000000 -endpoint_path_count 1] {
+    # More than one path an endpoint, because the model's pin carries the checks of both clocks and
+    # those under set_max_delay share one path group.
+    foreach path_end [find_timing_paths -from $port -path_delay min_max -group_path_count 1000000 -endpoint_path_count 8] {
       set clock [$path_end target_clk]
       if {$clock eq "NULL" || $clock eq ""} {
         continue
