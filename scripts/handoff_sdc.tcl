@@ -169,6 +169,9 @@ if {$step eq "write"} {
   set used {}
   foreach line $source_lines {
     if {$line eq "source /opt/signoff/sdc.tcl"} {
+      # The kit's first at_mean_arrival propagates every clock once the tree is built, as sign-off
+      # declares it, so the port budgets count from propagated arrivals. Here it is said outright.
+      lappend lines "set_propagated_clock \[all_clocks\]"
       incr sourced
       continue
     }
