@@ -8,37 +8,128 @@ register port, clocks, resets and test pins from the west. The die is 298.08 x 7
 Hand-off views
 --------------
 
-Every view is built by ``make handoff`` from the committed files and the signed-off database, into
-``build/flow/base/handoff``. None of them is committed. ``make check-handoff`` reads them back, and
-``make signoff`` runs both ahead of sign-off.
+Every view is built by ``make handoff`` from the committed files and the database of one variant,
+``build/flow/$(VARIANT)`` (``6_final.odb``, ``6_final.gds``, ``6_final.v`` and ``7_2_eco.spef``), into
+its ``handoff`` folder. ``make handoff VARIANT=eco`` builds them from an ECO database of the same file
+names. None of them is committed. ``make check-handoff`` reads them back, and ``make signoff`` runs both
+ahead of sign-off. The figures in this section are from run r13's database, the release 1.0 layout.
 
-================== ================================================ ==============================================
-View               Made by                                          Checked by
-================== ================================================ ==============================================
-GDS                the finish stage, fill and the kit's cells       sign-off's DRC and LVS
-                   merged by KLayout
-abstract LEF       ``write_abstract_lef``, then M1 to M7 redrawn    read back under a one-instance top
-                   whole by ``scripts/abstract_obstructions.py``
-Liberty, SS and FF ``write_timing_model``, one corner a session     compared with flat timing of the final
-                   (``scripts/handoff_views.tcl``)                  database at the same corner (below)
-netlist            the final database's Verilog                     sign-off's equivalence and gate-level runs
-SPEF               the signed-off extraction                        sign-off's parasitics check
-SDC, both modes    ``flow/constraints``, as sign-off reads them     sign-off's timing in both modes
-================== ================================================ ==============================================
+=============================== ============================================ ============================================
+View                            Holds                                        Made by
+=============================== ============================================ ============================================
+``koel_dbf.gds``                the layout with fill and the kit's cells     the finish stage, merged by KLayout
+``koel_dbf.lef``                pins, VDD and VSS on M9, M1 to M7 blocked    ``write_abstract_lef``, obstructions redrawn
+                                whole, M8 and M9 over the block's straps     by ``scripts/abstract_obstructions.py``
+``koel_dbf.v``                  the final netlist                            the final database
+``koel_dbf.spef``               the extraction the database was timed with   the ECO stage
+``koel_dbf_ss.lib``,            functional mode, late (max): setup, hold,    ``write_timing_model``, one corner a session
+``koel_dbf_ff.lib``             latest clock-to-output, clock insertion      (``scripts/handoff_views.tcl``)
+``koel_dbf_ss_early.lib``,      functional mode, early (min): the same cell  ``scripts/liberty_early_model.py``
+``koel_dbf_ff_early.lib``       with the earliest clock-to-output
+``koel_dbf_shift_ss.lib``,      shift mode, late and early, as above         as above, from ``shift.sdc``
+``koel_dbf_shift_ff.lib`` and
+their ``_early`` libraries
+``func_ss.sdc``,                the project's SDC of each mode with the      ``scripts/handoff_sdc.tcl``
+``func_ff.sdc``,                reference registers written in, one file a
+``shift_ss.sdc``,               corner
+``shift_ff.sdc``
+=============================== ============================================ ============================================
 
-The timing models are written one corner per session and from the functional SDC without
-``set_driving_cell`` and ``set_load``. With several corners loaded the fast model takes the slow
-clock-to-output, and the outside driver and load would otherwise be counted into every arc as well as
-by the chip. The models drop the OCV derates, so the chip applies its own. They are written in the
-functional mode only, so ``scan_*``, ``scan_en`` and ``test_mode`` have no arcs in them, and the chip
-times test mode flat from the netlist, the SPEF and ``shift.sdc``. Each model holds the latest
-clock-to-output of a port, which reads late for hold at the chip by up to 13.3 ps at SS and 6.8 ps at FF
-(``reg_rdata[4]`` and ``bm_valid``, run r13).
+Timing models
+~~~~~~~~~~~~~
 
-``scripts/check_handoff.tcl`` compares, at SS and at FF, the worst input setup and hold of ``sa_*`` and
-``reg_*``, the clock-to-output of ``bm_*`` and of the ``reg_*`` outputs and the clock insertion of both
-clocks between the models and flat timing, and fails beyond 2 ps or 1%. The figures of the release run
-are in the README.
+The models are written one corner per session, from the SDC without ``set_driving_cell`` and
+``set_load``. With several corners loaded the fast model takes the slow clock-to-output, and the outside
+driver and load would otherwise be counted into every arc as well as by the chip. They drop the OCV
+derates, so the chip applies its own. Setup is taken from the latest data arrival at the block's
+registers and hold from the earliest, as ``write_timing_model`` gives them.
+
+``write_timing_model`` writes each output's clock-to-output from the latest arrival only, which would
+read late for hold at the chip, by up to 13.3 ps at SS and 6.8 ps at FF in release 1.0's model
+(``reg_rdata[4]`` and ``bm_valid``). The view session therefore also measures the earliest arrival at
+every output, under the same conditions as the tool, and the early library holds the model's tables
+shifted down by the difference, for rise and fall apart. Both libraries describe the cell ``koel_dbf``
+and differ only in the clock-to-output arcs. The chip must read the early library as the min library of
+the late one (``read_liberty -max`` and ``-min`` in OpenSTA). A second arc between the same pins of one
+library was tried first, but OpenSTA times parallel arcs with the first arc's tables, so it never saw the
+early figures.
+
+The shift models are written from ``shift.sdc`` with ``scan_en`` and ``test_mode`` free of their case
+analysis, so that both have setup and hold arcs to the registers, clock gates and reset bypasses they
+reach, and ``test_mode`` has its path through the ``scan_out`` gates. The chip must still hold both at 1
+while it shifts. The shift models give ``scan_in`` setup and hold and ``scan_out`` clock-to-output, early
+and late, at the 100 MHz shift clock.
+
+Stand-alone SDCs
+~~~~~~~~~~~~~~~~
+
+The project's SDCs count every port budget from a reference register, which ``at_mean_arrival`` of the
+sign-off kit picks when the SDC is read: the register of the clock whose rising-edge arrival, midway
+between early and late, lies nearest the mean over all the clock's registers (the SRAMs are left out).
+The pick rests on the parasitics read before the SDC, and it differs between SS and FF. The hand-off
+SDCs carry the picked register as a plain ``-reference_pin``, so they need nothing outside themselves,
+and there is one for each mode and corner. ``make handoff`` generates them from the database and its SPEF,
+read in that order as sign-off reads them. On run r13's database the functional picks are the
+registers that sign-off picked. In shift mode the ``clk_core`` picks differ from sign-off's. Sign-off
+times with its own extraction and its own copy of the kit's sequential libraries, in which the ``ICG``
+clock arcs have no ``when`` condition, and which of the two moves the pick was not measured. The port
+slacks with the stand-alone shift SDCs are those of the project's ``shift.sdc`` in the flow's libraries
+(below), not sign-off's.
+
+====== ====== ========= ====================================================== ======================================
+Mode   Corner Clock     Reference register (clock pin)                         Sign-off's pick
+====== ====== ========= ====================================================== ======================================
+func   SS     clk_core  ``u_loop_estimator/product_sum_q[19]$_DFF_P_/CLK``     same
+func   SS     clk_reg   ``u_reg_port/staging[21]$_SDFFE_PP0P_/CLK``            same
+func   FF     clk_core  ``g_lane[6].u_lane/coefficient_i[1]$_SDFFE_PP0P_/CLK`` same
+func   FF     clk_reg   ``u_reg_port/weight_write_data[13]$_DFFE_PP_/CLK``     same
+shift  SS     clk_core  ``u_block_ctrl/dropped_count[0]$_SDFFE_PP0P_/CLK``     ``u_loop_estimator/product_sum_q[19]``
+shift  SS     clk_reg   ``u_reg_port/staging[21]$_SDFFE_PP0P_/CLK``            same
+shift  FF     clk_core  ``g_lane[0].u_lane/negate[1]$_DFF_P_/CLK``             ``g_lane[6].u_lane/coefficient_i[1]``
+shift  FF     clk_reg   ``u_reg_port/weight_write_data[13]$_DFFE_PP_/CLK``     same
+====== ====== ========= ====================================================== ======================================
+
+Read-back
+~~~~~~~~~
+
+``scripts/check_handoff.tcl`` times a one-instance top of the LEF and both libraries and compares it,
+port by port, with flat timing of the database at the same corner and mode: the setup and hold of every
+input against each clock it reaches, the early and late clock-to-output of every output, and the clock
+insertion. It fails beyond 2 ps or 1% of the flat figure, whichever is larger, and on any arc that one
+side has and the other lacks. An arc is one input and the clock of the registers it reaches. The
+largest differences of run r13's views, model minus flat, are on the outputs (``reg_rdata[27]`` and
+``reg_ack``) and come from the model's output-load table (``build/flow/base/handoff/check_handoff.rpt``,
+every port in ``check_handoff_ports.rpt``):
+
+====== ====== ================ ================ ================= =================
+Mode   Corner Setup (ps)       Hold (ps)        Early clock to    Late clock to
+                                                output (ps)       output (ps)
+====== ====== ================ ================ ================= =================
+func   SS     0.0, 229 arcs    0.0, 225 arcs    -0.9, 99 outputs  -1.0, 99 outputs
+func   FF     0.0, 229 arcs    0.0, 225 arcs    -0.9, 99 outputs  -0.8, 99 outputs
+shift  SS     0.0, 233 arcs    0.0, 233 arcs    -0.9, 116 outputs -1.0, 116 outputs
+shift  FF     0.0, 233 arcs    0.0, 233 arcs    -0.9, 116 outputs -0.8, 116 outputs
+====== ====== ================ ================ ================= =================
+
+``scripts/handoff_sdc.tcl`` times the database with each stand-alone SDC alone and compares the worst
+setup and hold slack of every port with those of the project's SDC, and fails on a difference above
+0.01 ps. The kit propagates every clock when it first picks a register, so each stand-alone SDC sets
+``set_propagated_clock`` where the project's SDC sources the kit. In run r13 all four sets gave the same
+slack on every port (``check_sdc.rpt``):
+
+====== ====== ====== ====== ============== ============
+Mode   Corner Check  Ports  Worst slack    Largest
+                            (ps)           difference
+====== ====== ====== ====== ============== ============
+func   SS     setup  326    285.882        0.000
+func   SS     hold   324    24.884         0.000
+func   FF     setup  326    430.373        0.000
+func   FF     hold   324    11.176         0.000
+shift  SS     setup  314    6493.519       0.000
+shift  SS     hold   314    38.783         0.000
+shift  FF     setup  314    6880.773       0.000
+shift  FF     hold   314    11.211         0.000
+====== ====== ====== ====== ============== ============
 
 Pins
 ----
@@ -127,10 +218,9 @@ Port timing
 
 The block's budgets are the specification's: 400 ps of input delay on ``sa_*``, 450 ps of output delay on
 ``bm_*`` and 2.5 ns each way on ``reg_*``, all counted from the mean clock arrival at the block's
-registers. Every port is timed with a BUFx4 driver and a 4 fF load. The SDCs source the sign-off kit's
-``/opt/signoff/sdc.tcl``, whose ``at_mean_arrival`` picks the reference register, so the chip's flat run
-needs that file at the same path, and it must read the SPEF before the SDC, since the pick rests on the
-clock arrivals.
+registers. Every port is timed with a BUFx4 driver and a 4 fF load. The chip times the block flat with
+the stand-alone SDC of its mode and corner, which names the reference register that stands for the mean
+arrival (see the hand-off views above).
 
 Power
 -----

@@ -78,8 +78,11 @@ scan_shift_sim.sh       a pattern through every chain               chain 5 brok
                         at the final netlist, Verilator             bits wrong)
 tree_report.tcl         writes the adder-tree page, with every      ``tests/cases/bad_tree_report.v``:      PASS, r13
 (``DOC_OUT``)           level and stage present and measured        fails and writes no page
-check_handoff.tcl       Liberty models and abstract LEF against     SS model with its slowest arc scaled    PASS at SS and FF, r13
-                        flat timing at SS and FF, 2 ps or 1%        by 1.5; a missing model
+check_handoff.tcl       late and early Liberty and abstract LEF     SS model with its slowest arc scaled    PASS in both modes at
+                        against flat timing port by port, both      by 1.5; an early library holding the    SS and FF, r13
+                        modes, SS and FF, 2 ps or 1%                late arcs; a missing model
+handoff_sdc.tcl         stand-alone SDCs give the project SDC's     the FF corner's SDC at SS               PASS in both modes at
+                        port slacks                                                                         SS and FF, r13
 abstract_obstructions   abstract LEF with M8 and M9 straps kept     the SRAM's LEF, which has none          PASS, r13
 .py
 drc_markers.tcl         reads every marker of a router pass         ``tests/cases/bad_drc_markers.rpt``    used for run record r13
@@ -110,9 +113,12 @@ Known weaknesses
   settle (``model/convergence.py``).
 - A core-side write in flight when ``rst_reg_n`` falls takes effect once or not at all.
 - The SRAM views are the project's estimates, not a characterized memory.
-- ``check_handoff.tcl`` compares only the worst figure of each port group, so a wrong arc that is not
-  the worst of its group would pass. The Liberty models hold the latest clock-to-output only, and carry
-  no scan arcs, since they are written in the functional mode.
+- The early clock-to-output is a separate min library, since OpenSTA does not time two parallel arcs of
+  one library apart. A chip flow that reads one library per corner sees the late figures only.
+- The hand-off views and SDCs cover SS and FF. Sign-off's TT corner has no model and no stand-alone SDC.
+- In shift mode the flow's libraries pick other ``clk_core`` reference registers than sign-off did on
+  run r13's database, so the stand-alone shift SDCs reproduce the project's ``shift.sdc`` as the flow
+  times it, not sign-off's figures. The cause was not isolated.
 - The lane-pair registers of the adder tree were placed between x = 125 and 238 um (lane columns 3 to
   6) in r11 and r13, not beside the lane pairs as the floorplan section of the specification plans. Timing
   closes with over 300 ps to spare on these paths, and the placement was not constrained further.
