@@ -116,7 +116,7 @@ handoff_sdc.tcl         stand-alone SDCs give the project SDC's     the FF corne
                         port slacks                                                                         SS and FF, r13
 abstract_obstructions   abstract LEF with M8 and M9 straps kept     the SRAM's LEF, which has none          PASS, r13
 .py
-drc_markers.tcl         reads every marker of a router pass         ``tests/cases/bad_drc_markers.rpt``    used for run record r13
+drc_markers.tcl         reads every marker of a router pass         ``tests/cases/bad_drc_markers.rpt``     used for run record r13
 ======================= =========================================== ======================================= ========================
 
 On the final netlist of r09 the four-state check and the bench failed on ``scan_out[15:0]``, which then
