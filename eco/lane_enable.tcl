@@ -40,6 +40,14 @@ proc peak_memory_gb {} {
   return [format %.1f [expr {$kilobytes / 1048576.0}]]
 }
 
+# Slew and capacitance are counted with scan_en and test_mode free, so that their trees count too.
+proc electrical_violations {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  return $count
+}
+
 proc slack_summary {file stage} {
   foreach scene {ss ff} {
     set corner [sta::find_scene $scene]
@@ -77,6 +85,7 @@ if {$phase eq "route"} {
   set summary [open $reports_dir/eco_summary.rpt a]
   puts $summary "routed $route"
   slack_summary $summary routed
+  puts $summary "routed slew_and_capacitance_violations [electrical_violations]"
 
   # Hold by threshold-voltage swap: a twin has the same outline and pins, so no wire changes.
   source $project_dir/flow/hold_vt_swap.tcl
@@ -145,6 +154,11 @@ proc register {base} {
     fail "no register $base in the start database"
   }
   return [dict get $::registers $base]
+}
+
+proc location {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 proc pin_net {inst pin} {
@@ -418,12 +432,29 @@ for {set lane 1} {$lane < 8} {incr lane} {
 }
 
 # lanes: the mask bit travels with the sample and gates the four weight selects
+set fixed_anchor [dict create]
 for {set lane 0} {$lane < 8} {incr lane} {
   set partial [new_register "g_lane\\\[$lane\\\].u_lane/enable_partial" {} "lane mask at E2"]
   set corrected [new_register "g_lane\\\[$lane\\\].u_lane/enable_corrected" {} "lane mask at E3"]
   set lane_clock($partial) [register "g_lane\\\[$lane\\\].u_lane/partial_sum_i\\\[0\\\]"]
   set lane_clock($corrected) [register "g_lane\\\[$lane\\\].u_lane/corrected_i\\\[0\\\]"]
-  set on [output_net [add_cell INVx1_ASAP7_75t_L eco_lane_enable_$lane [list A $active_n($lane)] "lane mask at E2"]]
+
+  # The mask bit crosses the strip to the lane, so it gets a repeater every 80 um, evenly spaced.
+  set from [location [register {u_block_ctrl/symbol_done}]]
+  set to [location $lane_clock($partial)]
+  set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  set repeaters [expr {int($length / (80.0 * $dbu))}]
+  set driver [add_cell INVx2_ASAP7_75t_L eco_lane_enable_$lane [list A $active_n($lane)] "lane mask at E2"]
+  dict set fixed_anchor [$driver getName] $from
+  set on [output_net $driver]
+  for {set step 1} {$step <= $repeaters} {incr step} {
+    set repeater [add_cell BUFx4f_ASAP7_75t_L eco_lane_enable_${lane}_repeater_$step [list A $on] "lane mask at E2"]
+    set share [expr {double($step) / ($repeaters + 1)}]
+    dict set fixed_anchor [$repeater getName] [list \
+      [expr {[lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0])}] \
+      [expr {[lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1])}]]
+    set on [output_net $repeater]
+  }
   [$partial findITerm D] connect $on
   set partial_on [output_net [add_cell INVx1_ASAP7_75t_L eco_lane_enable_partial_$lane [list A [output_net $partial]] "lane mask at E3"]]
   [$corrected findITerm D] connect $partial_on
@@ -502,10 +533,6 @@ if {$phase eq "plan"} {
 # placement
 # Start cells are locked, so that legalization moves only the new ones. Each new cell starts at the
 # mean place of what it connects to: registers of release 1.0 first, then the new cells around it.
-proc location {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 set is_new [dict create]
 foreach inst $new_cells {
@@ -520,6 +547,9 @@ for {set bit 0} {$bit < 8} {incr bit} {
 }
 foreach {register reference} [array get lane_clock] {
   dict set anchor [$register getName] [location $reference]
+}
+dict for {name point} $fixed_anchor {
+  dict set anchor $name $point
 }
 
 set place [dict create]
@@ -910,6 +940,7 @@ puts "lane_enable: [llength $new_cells] new cells, $pin_changes nets with new pi
 estimate_parasitics -global_routing
 set summary [open $reports_dir/eco_summary.rpt a]
 slack_summary $summary global_route
+puts $summary "global_route slew_and_capacitance_violations [electrical_violations]"
 close $summary
 utl::redirectFileBegin $reports_dir/eco_grt_timing.rpt
 foreach scene {ss ff} {
