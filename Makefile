@@ -178,6 +178,10 @@ $(STAMPS)/finish.md5: $(BUILD)/7_2_eco.odb FORCE
 $(BUILD)/6_final.odb: $(STAMPS)/finish.md5
 	$(call stage,flow/finish.tcl,ODB_IN=$(BUILD)/7_2_eco.odb ODB_OUT=$@)
 
+# Side products of the stages, named so that a parallel make waits for their stage.
+$(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.def: $(BUILD)/6_final.odb ;
+$(BUILD)/7_2_eco.spef: $(BUILD)/7_2_eco.odb ;
+
 $(REPORTS)/final.png: $(BUILD)/6_final.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen ODB_IN=$< IMAGE=$@ timeout 300 openroad -no_init -gui flow/image.tcl > $(LOGS)/6_image.log 2>&1
 
