@@ -337,10 +337,18 @@ proc new_register {base connections purpose} {
 
 # mask take: at a sample's E2 while the timer is not running, or at a symbol's last sample
 set running_n [output_net [add_cell INVx1_ASAP7_75t_L eco_lane_running_n [list A [tap $running]] "take"]]
-set take [output_net [add_cell OA21x2_ASAP7_75t_L eco_lane_take \
-  [list A1 $running_n A2 [tap $symbol_done_next] B [tap $accepted]] "take"]]
-set take_n [output_net [add_cell INVx2_ASAP7_75t_L eco_lane_take_n [list A $take] "take"]]
-set take_loop [output_net [add_cell BUFx4f_ASAP7_75t_L eco_lane_take_loop [list A $take] "take"]]
+# The take is decided late, behind the symbol timer's compare, so it is formed in parallel copies
+# (and its inverse from the same inputs), each driving one group of last-stage gates. Run r15's first
+# route missed setup by 46 ps through one take, its inverter and two more gates.
+set done_next [output_net [add_cell BUFx4f_ASAP7_75t_L eco_lane_done_next [list A [tap $symbol_done_next]] "take"]]
+foreach copy {mask rise loop} {
+  set take_$copy [output_net [add_cell OA21x2_ASAP7_75t_L eco_lane_take_$copy \
+    [list A1 $running_n A2 $done_next B [tap $accepted]] "take"]]
+}
+foreach copy {low high} {
+  set take_n_$copy [output_net [add_cell OAI21x1_ASAP7_75t_L eco_lane_take_n_$copy \
+    [list A1 $running_n A2 $done_next B [tap $accepted]] "take"]]
+}
 set block_end_n [output_net [add_cell INVx1_ASAP7_75t_L eco_lane_block_end_n [list A [tap $block_end]] "loop mask load"]]
 
 # address 0x105 and its write
@@ -374,13 +382,16 @@ for {set bit 0} {$bit < 8} {incr bit} {
   [$pending($bit) findITerm D] connect $next
 
   # active: reset to 1, else the pending mask when taken
-  set taken($bit) [output_net [add_cell NOR2x1_ASAP7_75t_L eco_lane_active_take_$bit [list A $take_n B $pending_n($bit)] "active mask"]]
-  set held [output_net [add_cell NOR2x1_ASAP7_75t_L eco_lane_active_keep_$bit [list A $take B $active_n($bit)] "active mask"]]
-  set next [output_net [add_cell OR3x1_ASAP7_75t_L eco_lane_active_next_$bit [list A [tap $reset] B $taken($bit) C $held] "active mask"]]
+  set pending_q [output_net [add_cell INVx1_ASAP7_75t_L eco_lane_pending_q_$bit [list A $pending_n($bit)] "active mask"]]
+  set active_q [output_net [add_cell INVx1_ASAP7_75t_L eco_lane_active_q_$bit [list A $active_n($bit)] "active mask"]]
+  set take_n [expr {$bit < 4 ? $take_n_low : $take_n_high}]
+  set next [output_net [add_cell AO221x1_ASAP7_75t_L eco_lane_active_next_$bit \
+    [list A1 $take_mask A2 $pending_q B1 $take_n B2 $active_q C [tap $reset]] "active mask"]]
   [$active($bit) findITerm D] connect $next
 
   # rise: taken while off
-  set rise_now($bit) [output_net [add_cell AND2x2_ASAP7_75t_L eco_lane_rise_now_$bit [list A $taken($bit) B $active_n($bit)] "rise strobe"]]
+  set rising($bit) [output_net [add_cell AND2x2_ASAP7_75t_L eco_lane_rising_$bit [list A $pending_q B $active_n($bit)] "rise strobe"]]
+  set rise_now($bit) [output_net [add_cell AND2x2_ASAP7_75t_L eco_lane_rise_now_$bit [list A $take_rise B $rising($bit)] "rise strobe"]]
   [$rise($bit) findITerm D] connect $rise_now($bit)
 
   # loop mask: reset to 1, else the active mask at a block end
@@ -403,10 +414,6 @@ for {set bit 0} {$bit < 16} {incr bit} {
 # loop: a rise counts as an override, and the latched mask keeps a lane's update
 # The take is decided late in the cycle (after the symbol timer's compare), so every other term is
 # formed from registers first and the take meets the commit and stall gates last.
-for {set bit 0} {$bit < 8} {incr bit} {
-  set pending_q [output_net [add_cell INVx1_ASAP7_75t_L eco_lane_pending_q_$bit [list A $pending_n($bit)] "override terms"]]
-  set rising($bit) [output_net [add_cell AND2x2_ASAP7_75t_L eco_lane_rising_$bit [list A $pending_q B $active_n($bit)] "override terms"]]
-}
 for {set lane 1} {$lane < 8} {incr lane} {
   set kept [output_net [add_cell NOR2x1_ASAP7_75t_L eco_lane_kept_$lane [list A $loop_mask_n($lane) B $loop_mask_n(0)] "commit mask"]]
   set quiet [output_net [add_cell AND2x2_ASAP7_75t_L eco_lane_quiet_$lane [list A $rise_n($lane) B $rise_n(0)] "override terms"]]
@@ -484,6 +491,19 @@ for {set lane 0} {$lane < 8} {incr lane} {
     regsub -all {\W} $select {} tag
     add_cell OR2x2_ASAP7_75t_L eco_lane_select_${lane}_$tag [list A $net B $off Y $gated] "weight select" $net
     cut_loads $loads $gated
+
+    # The select register loses 16 of its loads, so its scan link to the next register gets faster,
+    # and it was release 1.0's tightest hold path (10.6 ps at FF). A buffer on the link keeps its delay.
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        set next [$iterm getInst]
+        set link [new_net scan]
+        set buffer [add_cell BUFx2_ASAP7_75t_L eco_lane_scan_hold_${lane}_$tag [list A $net Y $link] "scan hold"]
+        dict set fixed_anchor [$buffer getName] [location $next]
+        $iterm disconnect
+        $iterm connect $link
+      }
+    }
   }
 }
 
