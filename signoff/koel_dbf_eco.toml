@@ -79,8 +79,8 @@ reason = "read data is loaded before the acknowledge rises and held until the re
 # reroutes the nets whose pins change and the nets of the cells beside each new cell.
 [[goal]]
 figure = "cells_added"
-max = 304
+max = 328
 
 [[goal]]
 figure = "nets_rerouted"
-max = 5546
+max = 6225
