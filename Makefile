@@ -172,11 +172,14 @@ eco: $(BUILD)/7_2_eco.odb
 
 endif
 
-$(STAMPS)/finish.md5: $(BUILD)/7_2_eco.odb FORCE
+# The eco variant finishes from its setup swap (mk/eco.mk).
+FINISH_IN = $(if $(filter eco,$(VARIANT)),$(BUILD)/7_3_swap.odb,$(BUILD)/7_2_eco.odb)
+
+$(STAMPS)/finish.md5: $(FINISH_IN) FORCE
 	$(call stamp,$< flow/finish.tcl flow/setup.tcl views/sram_1w1r_64x64.lef,)
 
 $(BUILD)/6_final.odb: $(STAMPS)/finish.md5
-	$(call stage,flow/finish.tcl,ODB_IN=$(BUILD)/7_2_eco.odb ODB_OUT=$@)
+	$(call stage,flow/finish.tcl,ODB_IN=$(FINISH_IN) ODB_OUT=$@)
 
 # Side products of the stages, named so that a parallel make waits for their stage.
 $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.def: $(BUILD)/6_final.odb ;
