@@ -215,11 +215,11 @@ its own clock leaf, so the chains keep their order elsewhere, and the chain leng
 Chain Release 1.0 length      Release 1.1 length
 ===== ====================== ======================
 0     305                    315
-1     305                    305
-2     305                    315
-3     305                    313
-4     305                    312
-5     305                    309
+1     305                    307
+2     305                    313
+3     305                    309
+4     305                    318
+5     305                    307
 6     305                    305
 7     306                    307
 8     305                    305
@@ -233,8 +233,8 @@ Chain Release 1.0 length      Release 1.1 length
 16    205                    205
 ===== ====================== ======================
 
-The release 1.1 lengths are those of the ECO stage's chain report (``scan_chains.rpt`` of the eco
-variant), which the scan shift simulation reads.
+The release 1.1 lengths are those of run r16's ECO stage, from its chain report (``scan_chains.rpt`` of the
+eco variant), which the scan shift simulation reads.
 
 Each ``scan_out`` passes through an AND with ``test_mode`` beside its chain's last flip-flop, and a buffer
 at its pin drives the port. It is 0 while ``test_mode`` is 0, and it shows the chain's last stage in test
