@@ -77,6 +77,9 @@ if {$phase eq "route"} {
   }
   check_antennas -report_file $reports_dir/eco_antennas.rpt
 
+  # extract_parasitics drops the router's patches, so the database is written first. Run r16 wrote it
+  # after the extraction and lost every patch (16,917 M2 min-area markers in sign-off's routing check).
+  write_db $::env(ODB_OUT)
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   set spef [file rootname $::env(ODB_OUT)].spef
@@ -86,20 +89,7 @@ if {$phase eq "route"} {
   puts $summary "routed $route"
   slack_summary $summary routed
   puts $summary "routed slew_and_capacitance_violations [electrical_violations]"
-
-  # Hold by threshold-voltage swap: a twin has the same outline and pins, so no wire changes.
-  source $project_dir/flow/hold_vt_swap.tcl
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_ports scan_en]
-  set swapped [hold_vt_swap 10 40 6]
-  set_case_analysis 0 [get_ports scan_en]
-  puts $summary "vt_swap [llength $swapped] cells"
-  slack_summary $summary after_vt_swap
   close $summary
-  set channel [open $reports_dir/eco_vt_swap.rpt w]
-  puts $channel "# cells swapped for their RVT twin after routing the patch: instance, new master"
-  puts $channel [join $swapped \n]
-  close $channel
 
   utl::redirectFileBegin $reports_dir/eco_timing.rpt
   foreach scene {ss ff} {
@@ -107,7 +97,6 @@ if {$phase eq "route"} {
     report_checks -scenes $scene -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
   }
   utl::redirectFileEnd
-  write_db $::env(ODB_OUT)
   set summary [open $reports_dir/eco_summary.rpt a]
   puts $summary "route_peak_memory_gb [peak_memory_gb]"
   close $summary

@@ -1,8 +1,10 @@
-# Setup repair of the routed patch by threshold-voltage swap in place
+# Hold and setup repair of the routed patch by threshold-voltage swap in place
 #
-# The SLVT twin of an LVT or RVT cell has the same outline and pins, so the swap touches no wire and
-# the extraction of the routed database stays valid. A cell on a path under the setup margin is swapped
-# only where the hold slack through each of its pins keeps the hold margin at FF.
+# A cell's RVT and SLVT twins have the same outline and pins, so a swap touches no wire and the route's
+# extraction stays valid. The session runs no extraction of its own, which would drop the router's
+# patches from the database it writes. Hold comes first, by RVT twins, as in release 1.0's ECO stage.
+# Then a cell on a path under the setup margin takes its SLVT twin where the hold slack through each of
+# its pins keeps the hold margin at FF.
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
@@ -42,6 +44,22 @@ proc summary {file stage} {
   }
 }
 
+# hold
+source $project_dir/flow/hold_vt_swap.tcl
+set channel [open $reports_dir/eco_summary.rpt a]
+summary $channel before_hold_swap
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+set hold_swapped [hold_vt_swap $hold_margin 40 6]
+set_case_analysis 0 [get_ports scan_en]
+puts $channel "hold_swap [llength $hold_swapped] cells"
+close $channel
+set report [open $reports_dir/eco_vt_swap.rpt w]
+puts $report "# cells swapped for their RVT twin on hold paths under $hold_margin ps: instance, new master"
+puts $report [join $hold_swapped \n]
+close $report
+
+# setup
 set report [open $reports_dir/eco_setup_swap.rpt w]
 puts $report "# cells swapped for their SLVT twin on setup paths under $setup_margin ps at SS: instance, new master"
 set channel [open $reports_dir/eco_summary.rpt a]

@@ -42,10 +42,10 @@ $(BUILD)/7_2_eco.odb: $(STAMPS)/lane_enable.md5 $(REPORTS)/eco_patch_plan.rpt
 	$(call stage,eco/lane_enable.tcl,PHASE=patch ODB_IN=$(BASE_BUILD)/6_final.odb SPEF=$(BASE_BUILD)/7_2_eco.spef \
 	  SDC=$(FUNC_SDC) SYNTH=$(BUILD)/synth.v ODB_OUT=$@)
 
-# Setup by threshold-voltage swap on the routed patch, which touches no wire (run r16: -33.4 ps at SS
-# through the block-end load of the loop mask, +33.0 ps after 44 swaps).
+# Hold, then setup, by threshold-voltage swap on the routed patch, which touches no wire (run r16:
+# -33.4 ps at SS through the block-end load of the loop mask, +33.0 ps after 44 swaps).
 $(STAMPS)/setup_swap.md5: $(BUILD)/7_2_eco.odb FORCE
-	$(call stamp,$< eco/setup_swap.tcl flow/setup.tcl $(FUNC_SDC),)
+	$(call stamp,$< eco/setup_swap.tcl flow/hold_vt_swap.tcl flow/setup.tcl $(FUNC_SDC),)
 
 $(BUILD)/7_3_swap.odb: $(STAMPS)/setup_swap.md5
 	$(call stage,eco/setup_swap.tcl,ODB_IN=$(BUILD)/7_2_eco.odb SPEF=$(BUILD)/7_2_eco.spef SDC=$(FUNC_SDC) ODB_OUT=$@)
