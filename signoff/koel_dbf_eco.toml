@@ -37,7 +37,7 @@ stage = "layout"
 reason = "scan chains are stitched by location after placement"
 
 [power]
-workload = "test=workload +cases=build/eco/src/tests/cases"
+workload = "test=workload,cases=cases"
 
 # With one engine the first beam of a beat is 0 or 2, so two bits of the index are tied low.
 [[allow]]
