@@ -3,9 +3,11 @@
 # PHASE=plan measures the release 1.0 slack of every net that the patch cuts or taps, applies the patch
 # in memory and writes the plan, without saving. PHASE=patch applies the same patch, places and
 # connects the new cells, and writes the database ready for routing. PHASE=route (started by the patch
-# phase, in a session of its own) routes it and repairs hold by threshold-voltage swap.
+# phase, in a session of its own) routes it, removes degenerate wire ends (eco/wire_stubs.tcl) and
+# counts the nets whose wires changed. Hold and setup are repaired in the swap stage (eco/setup_swap.tcl).
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
+source [file join [file dirname [info script]] wire_stubs.tcl]
 
 set phase $::env(PHASE)
 set script [file normalize [info script]]
@@ -67,6 +69,14 @@ if {$phase eq "route"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  # each net's wire before the route, to count the nets that the router changes
+  set wires_before {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+      dict set wires_before [$net getName] [wire_stubs::decode $wire]
+    }
+  }
   set markers $reports_dir/eco_drc_$route.rpt
   detailed_route -output_drc $markers -drc_report_iter_step 1 -verbose 1
   if {![design_is_routed]} {
@@ -75,6 +85,25 @@ if {$phase eq "route"} {
   if {![file exists $markers] || [file size $markers] > 0} {
     fail "the patch route left violations, see [file tail $markers]"
   }
+  set stubs [wire_stubs::clean $block]
+  set rerouted 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne [wire_stubs::decode $wire]} {
+      incr rerouted
+    }
+  }
+  set summary [open $reports_dir/eco_summary.rpt a]
+  puts $summary "wire_end_stubs_removed [llength $stubs] nets"
+  foreach entry $stubs {
+    puts $summary "wire_end_stub [lindex $entry 0] [lindex $entry 1]"
+  }
+  puts $summary "nets_rerouted $rerouted"
+  close $summary
   check_antennas -report_file $reports_dir/eco_antennas.rpt
 
   # extract_parasitics drops the router's patches, so the database is written first. Run r16 wrote it
@@ -483,15 +512,39 @@ for {set lane 0} {$lane < 8} {incr lane} {
 
     # The select register loses 16 of its loads, so its scan link to the next register gets faster,
     # and it was release 1.0's tightest hold path (10.6 ps at FF). A buffer on the link keeps its delay.
+    # Where release 1.0 put a hold buffer on the link, the new buffer goes after it: run r16 left lane
+    # 5's corrected_valid link, which runs through such a buffer, at 9.2 ps at FF.
+    set links {}
     foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SI"} {
-        set next [$iterm getInst]
-        set link [new_net scan]
-        set buffer [add_cell BUFx2_ASAP7_75t_L eco_lane_scan_hold_${lane}_$tag [list A $net Y $link] "scan hold"]
-        dict set fixed_anchor [$buffer getName] [location $next]
-        $iterm disconnect
-        $iterm connect $link
+        lappend links $iterm
+      } elseif {[string match hold* [$inst getName]] && [[$iterm getMTerm] getName] eq "A"} {
+        set output [$inst findITerm Y]
+        set sinks {}
+        foreach other [[$output getNet] getITerms] {
+          if {$other ne $output} {
+            lappend sinks $other
+          }
+        }
+        if {[llength $sinks] == 1 && [[[lindex $sinks 0] getMTerm] getName] eq "SI"} {
+          lappend links [lindex $sinks 0]
+        }
       }
+    }
+    if {[llength $links] > 1} {
+      fail "lane $lane: $select has [llength $links] scan links"
+    }
+    if {[llength $links] == 0} {
+      puts "lane_enable: lane $lane $select has no scan link to a flip-flop"
+    }
+    foreach iterm $links {
+      set next [$iterm getInst]
+      set link [new_net scan]
+      set buffer [add_cell BUFx2_ASAP7_75t_L eco_lane_scan_hold_${lane}_$tag [list A [$iterm getNet] Y $link] "scan hold"]
+      dict set fixed_anchor [$buffer getName] [location $next]
+      $iterm disconnect
+      $iterm connect $link
     }
   }
 }
