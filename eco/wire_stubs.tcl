@@ -94,7 +94,13 @@ proc wire_stubs::decode {wire} {
         lappend records [dict create op TECH_VIA via [$decoder getTechVia] id [$decoder getJunctionId]]
       }
       RECT {
-        lappend records [dict create op RECT rect [$decoder getRect]]
+        # getRect takes references, which Tcl can't pass: the four offsets are read from the wire's data
+        set index [$decoder getJunctionId]
+        if {[$wire getOpcode $index] != 14 || [lsort -unique [lmap step {1 2 3} {
+              $wire getOpcode [expr {$index + $step}]}]] ne "11"} {
+          error "a rectangle at $index that is not coded as the reader expects"
+        }
+        lappend records [dict create op RECT rect [lmap step {0 1 2 3} {$wire getData [expr {$index + $step}]}]]
       }
       ITERM {
         lappend records [dict create op ITERM iterm [$decoder getITerm]]

@@ -29,7 +29,7 @@ ifeq ($(VARIANT),eco)
 
 # the patch, first as a plan from release 1.0's timing, then applied, placed and routed
 $(STAMPS)/lane_enable.md5: $(BUILD)/synth.v FORCE
-	$(call stamp,$(BASE_BUILD)/6_final.odb $(BASE_BUILD)/7_2_eco.spef $< eco/lane_enable.tcl flow/setup.tcl \
+	$(call stamp,$(BASE_BUILD)/6_final.odb $(BASE_BUILD)/7_2_eco.spef $< eco/lane_enable.tcl eco/wire_stubs.tcl flow/setup.tcl \
 	  flow/hold_vt_swap.tcl $(FUNC_SDC),)
 
 $(REPORTS)/eco_patch_plan.rpt: $(STAMPS)/lane_enable.md5
@@ -53,7 +53,23 @@ $(BUILD)/7_3_swap.odb: $(STAMPS)/setup_swap.md5
 eco: $(BUILD)/7_3_swap.odb
 
 # own checks and hand-off views of the patched database
-eco-checks: scan-sim scan-sim-bad reset-x-final final-report check-handoff check-handoff-bad
+eco-checks: scan-sim scan-sim-bad reset-x-final final-report check-handoff check-handoff-bad \
+  wire-stubs-check wire-stubs-check-bad
+
+# No degenerate wire end may reach the GDS (eco/wire_stubs.tcl). Release 1.0's database has four, so
+# the check must reject it.
+wire-stubs-check: $(BUILD)/6_final.odb
+	ODB_IN=$< WORK=$(FINAL_CHECKS)/wire_stubs openroad -no_init -exit scripts/wire_stubs_check.tcl 2>&1 \
+	  | tee $(LOGS)/wire_stubs_check.log
+	grep -q "wire_stubs_check: PASS" $(LOGS)/wire_stubs_check.log
+
+wire-stubs-check-bad: $(BASE_BUILD)/6_final.odb
+	ODB_IN=$< WORK=$(FINAL_CHECKS)/wire_stubs_bad openroad -no_init -exit scripts/wire_stubs_check.tcl 2>&1 \
+	  | tee $(LOGS)/wire_stubs_check_bad.log
+	grep -q "wire_stubs_check: FAIL 4 degenerate wire ends" $(LOGS)/wire_stubs_check_bad.log
+	@echo "wire_stubs_check rejected release 1.0's database"
+
+.PHONY: wire-stubs-check wire-stubs-check-bad
 
 endif
 
