@@ -75,12 +75,14 @@ from = ["u_reg_bridge.response"]
 gated_by = ["u_reg_bridge.acknowledge"]
 reason = "read data is loaded before the acknowledge rises and held until the request falls, and the register side takes it only with the synchronized acknowledge"
 
-# Goals from the patch plan (eco_patch_plan.rpt): the patch adds 48 registers and its gates, and
-# reroutes the nets whose pins change and the nets of the cells beside each new cell.
+# Goals from the patch plan (eco_patch_plan.rpt and the patch phase's eco_summary.rpt at commit 5788c84),
+# set before the route: the patch adds 48 registers and 283 gates (331 cells), and removes the wires of
+# the 6,322 nets whose pins change or whose cells stand within 1 um of a new cell. The router may also
+# move neighbours of those nets while it clears its violations, for which the budget allows 10%.
 [[goal]]
 figure = "cells_added"
-max = 328
+max = 331
 
 [[goal]]
 figure = "nets_rerouted"
-max = 6225
+max = 7000
