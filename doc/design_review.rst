@@ -238,24 +238,24 @@ patched model. The last row is covered by the ECO's own sign-off run.
      - With samples four cycles apart, the next sample's E2 is this one's E6. A single mask register per lane, loaded at each E2 and applied at E5+b, then changes between beams 1 and 2 when a write lands at E4, so one sample's four beams are formed with two masks.
      - high
      - The mask travels with its sample. Each lane takes its bit at E2, copies it with the corrected sample at E3 and holds it until beam 3's multiply stage 1 at E7.
-     - ``lane_edges`` (writes at every edge offset under four-cycle traffic, against the model); passes in r16's sign-off
+     - ``lane_edges`` (writes at every edge offset under four-cycle traffic, against the model); passes in the sign-off of r16 and r17
    * - L2
      - The host disables lane 3 and requests set 5, computed for seven lanes. Applied at once, a mask write at sample 1,000 of a 2,192-sample symbol forms samples 1,000 to 2,191 with seven lanes under the old set, so the rest of the symbol is corrupted in every beam.
      - high
      - A pending mask, taken at a symbol boundary by the set switch's rule, or at the next sample while the timer is not running. The active mask is a read-only field.
-     - ``lane_symbols``; passes in r16's sign-off
+     - ``lane_symbols``; passes in the sign-off of r16 and r17
    * - L3
      - Every lane converged at full scale (c = 1,024, r = 1,022, L = 256), and lane 0 delivering zeros while off is enabled after 200 of 256 pilot samples. Every lane then updates against r0 = 224, with e = -798 and d = -1,593 at s = 9, and its coefficient falls to -569. A lane enabled the same way with rk = 0 sets a false stall bit.
      - high
      - A mask bit changing from 0 to 1 counts as an override of its lane (of every lane for lane 0), so the updates from blocks that began at or before it are cancelled and set no stall bit.
-     - ``lane_loop``; passes in r16's sign-off
+     - ``lane_loop``; passes in the sign-off of r16 and r17
    * - L4
      - With lane 0 disabled the reference is gone, and the loop stops for the healthy lanes too.
      - medium
      - Stated as a limit, with the host's procedure (restore lane 0, or hold lanes 1 to 7 by override). A selectable reference lane was rejected, because it changes the estimator's pipeline and gives a loop latency of 17.
-     - ``lane_loop`` (lane 0 disabled for several blocks, then a normal update); passes in r16's sign-off
+     - ``lane_loop`` (lane 0 disabled for several blocks, then a normal update); passes in the sign-off of r16 and r17
    * - L5
      - Copying whole fan-in cones turns a small patch into a re-implementation. The read-data hold has the whole read mux in its fan-in, about a thousand cells in the congested centre, and gating the products would replace the product adders of all eight lanes.
      - high
      - A netlist patch on existing nets with 48 flip-flops. Each inserted gate is judged against its net's release 1.0 slack, and the patched netlist is proved equivalent to the new RTL's.
-     - the ECO's sign-off in run r16: the patch plan (328 cells, 76 cuts, none tight), the equivalence proof (5,153 registers) and ``[frozen]`` placement of every start cell pass, and so does the goal on cells added; the goal on nets rerouted fails there, because that run's database lost the router's patches (run record r15 and r16)
+     - the ECO's sign-off in run r17 (``--record``, SIGNOFF PASS): the patch plan (331 cells, 76 cuts, none tight), the equivalence proof (5,153 registers), ``[frozen]`` placement of every start cell, and the goals on cells added (331 of 331) and nets rerouted (5,340 of 7,000) pass (run record r17 and r18; r16 failed the goal on nets rerouted because its database lost the router's patches)

@@ -233,8 +233,9 @@ Chain Release 1.0 length      Release 1.1 length
 16    205                    205
 ===== ====================== ======================
 
-The release 1.1 lengths are those of run r16's ECO stage, from its chain report (``scan_chains.rpt`` of the
-eco variant), which the scan shift simulation reads.
+The release 1.1 lengths are those of the ECO stage in runs r16 and r17 (the same in both), from its chain
+report (``scan_chains.rpt`` of the eco variant), which the scan shift simulation reads. The buffers that the
+stage puts on scan links for hold are not flip-flops and do not change a length.
 
 Each ``scan_out`` passes through an AND with ``test_mode`` beside its chain's last flip-flop, and a buffer
 at its pin drives the port. It is 0 while ``test_mode`` is 0, and it shows the chain's last stage in test

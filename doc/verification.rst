@@ -117,7 +117,20 @@ handoff_sdc.tcl         stand-alone SDCs give the project SDC's     the FF corne
 abstract_obstructions   abstract LEF with M8 and M9 straps kept     the SRAM's LEF, which has none          PASS, r13
 .py
 drc_markers.tcl         reads every marker of a router pass         ``tests/cases/bad_drc_markers.rpt``     used for run record r13
+wire_stubs_check.tcl    no degenerate wire end (an end point 0 ext  release 1.0's database, which has four  PASS on the ECO's
+                        within half a width of the point before     (fails, as it must)                     database, r17
+                        it), and every wire written again by the
+                        ECO's rewriter gives the same DEF
 ======================= =========================================== ======================================= ========================
+
+The wire-end check is for release 1.1's ECO stage, which removes such ends after its detailed route
+(``eco/wire_stubs.tcl``). An end point with extension 0 that lies within half a wire width of the point
+before it adds no metal in the database, but the GDS writer's DEF reader joins it into the path and ends the
+wire there, so the GDS lacks the rest of the extension. Run r16's database, written after the extraction,
+had five such ends 3 units long, and sign-off's LVS failed ``gds/wires`` on them. Run r17's route, written
+before the extraction, left none of that kind. Release 1.0's database has four, 9 units long, that the
+reader passed without a warning; the ECO stage removes them too, and the check still counts them, because
+the rule is about the database, and that is its bad input.
 
 On the final netlist of r09 the four-state check and the bench failed on ``scan_out[15:0]``, which then
 followed datapath flip-flops with no reset. Each ``scan_out`` now passes through an AND with ``test_mode``
