@@ -89,6 +89,26 @@ shift  FF     clk_core  ``g_lane[0].u_lane/negate[1]$_DFF_P_/CLK``             `
 shift  FF     clk_reg   ``u_reg_port/weight_write_data[13]$_DFFE_PP_/CLK``     same
 ====== ====== ========= ====================================================== ======================================
 
+Release 1.1's views come from the ECO's database of run r18, whose added clock loads move the mean
+arrivals, so the picks are new. On that database:
+
+====== ====== ========= ====================================================== ======================================
+Mode   Corner Clock     Reference register (clock pin)                         Sign-off's pick
+====== ====== ========= ====================================================== ======================================
+func   SS     clk_core  ``u_loop_estimator/commit_values[14]$_DFF_P_/CLK``     same
+func   SS     clk_reg   ``u_reg_port/weight_write[7]$_SDFF_PP0_/CLK``          same
+func   FF     clk_core  ``u_loop_estimator/entry_i[4]$_DFF_P_/CLK``            same
+func   FF     clk_reg   ``u_reg_port/weight_write_data[15]$_DFFE_PP_/CLK``     same
+shift  SS     clk_core  ``u_block_ctrl/lane_active[5]$_SDFFE_PP1P_/CLK``       ``u_loop_estimator/commit_values[14]``
+shift  SS     clk_reg   ``u_reg_port/weight_write[7]$_SDFF_PP0_/CLK``          same
+shift  FF     clk_core  ``u_reg_bridge/response[26]$_DFFE_PP_/CLK``            ``u_loop_estimator/entry_i[4]``
+shift  FF     clk_reg   ``u_reg_port/weight_write_data[15]$_DFFE_PP_/CLK``     same
+====== ====== ========= ====================================================== ======================================
+
+The shift-mode picks on clk_core differ from sign-off's in release 1.1 too. The ECO's swap stage allows 5
+ps on shift-mode hold and removal from the ports for that difference (release 1.1 run record, shift-mode
+removal).
+
 Read-back
 ~~~~~~~~~
 

@@ -26,10 +26,12 @@ r13  5c89757   1            GDS         0 (+34.3) 0        +10.6 0        0     
 r14  5c89757   1            ECO         0 (+34.4) 0        +10.9 n/m      n/m   the ECO stage's own figures; 3 buffers routed
 r15  54830e5   1            ECO         -46.3     n/m      -3.8  0        n/m   release 1.1 patch on r13's database, the stage's own figures
 r16  746acc1   1            GDS         0 (+33.0) 0        +9.2  0        fail  release 1.1 (19,582 DRC markers, patches dropped); see record
+r17  f407645   1            GDS         0 (+32.9) 0        +9.8  0        0     release 1.1 ECO on r16's folder; --record PASS; shift removal 9.8
+r18  5248554   1            GDS         0 (+33.1) 0        +10.1 0        0     release 1.1 from an empty folder; ECO --release PASS
 ==== ========= ============ =========== ========= ======== ===== ======== ===== ========================
 
 n/m: not measured at that stage. Records: ``r01_engines.rst``, ``r02_scan_enable.rst``, ``r03_one_engine.rst``, ``r04_lvt.rst``, ``r05_clock_tree.rst``,
 ``r06_clock_tree.rst``, ``r07_register_names.rst``, ``r08_first_signoff.rst``, ``r09_signoff.rst``, ``r10_route_check.rst``,
-``r11_signoff.rst``, ``r13_release.rst`` (r12 to r14), ``r16_release11.rst`` (r15 and r16). From r08 on, WNS, hold
+``r11_signoff.rst``, ``r13_release.rst`` (r12 to r14), ``r16_release11.rst`` (r15 and r16), ``r18_release11.rst`` (r17 and r18). From r08 on, WNS, hold
 and DRC are sign-off's (hold at FF, DRC markers of rules that stock blocks do not break); r10's come from
 sign-off's layout groups alone (``--only``) on the routed database with fill, before the ECO stage.
