@@ -194,7 +194,9 @@ record                      pass    19 of 19 items within their bands of r17's r
 =========================== ======= ===========================================================================
 
 Release 1.0's configuration with ``--release`` on r18's rebuild of release 1.0's database (the same md5
-sums as r13's, which r16 signed off with ``--release``): still running when this record was written.
+sums as r13's, which r16 signed off with ``--release``)::
+
+   SIGNOFF PASS koel_dbf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Own checks of the ECO's database
 --------------------------------

@@ -14,7 +14,7 @@ Release 1.1 (run r18): a die of 298.08 x 79.92 um, lanes 0 to 7 from west to eas
 the north edge, the adder tree and the loop in the middle. The 331 cells of the ECO are drawn in green;
 every cell of release 1.0 is where release 1.0 put it.
 
-**Status: release 1.0 and release 1.1 are signed off (SIGNOFF PASS with `--release`); the single clean `make signoff` run for release 1.1 is still open.** Run r18, a `make signoff` on a fresh clone with an empty build folder, rebuilt release 1.0's database byte for byte (r13's md5 sums) and made the release 1.1 ECO on it: 48 flip-flops and 283 gates on existing nets, every start cell in place, proved equivalent to the new RTL's synthesis, routed with 0 router violations, setup +33.1 ps at SS and hold +10.1 ps at FF in both modes. `signoff run signoff/koel_dbf_eco.toml --release` on that database gave SIGNOFF PASS (30 groups, the record of run r17 matched). Run r17's `--record` run made that record and also passed; it read the shift-mode removal check from `rst_core_n` at 9.8 ps, under the flow's 10 ps margin, which the swap stage's shift-mode step (5248554) brought to 11.7 ps in r18. r18's clone started at 558aca0 and took 5248554 during release 1.0's route stage (the record says what differs). r18's `make signoff` stopped at its last own check, the wire-end check on its bad input: the check rejected release 1.0's database as it must, and the rule took that failure for its own (fixed in 6b1a59b). So make's two sign-off runs did not start. The ECO's configuration had already run with `--release` by hand on the finished database while make ran the own checks (above); the rule was rerun at 6b1a59b (passes), and release 1.0's configuration ran with `--release` by hand on r18's rebuild of its database (still running when this was written).
+**Status: release 1.0 and release 1.1 are signed off (SIGNOFF PASS with `--release`); the single clean `make signoff` run for release 1.1 is still open.** Run r18, a `make signoff` on a fresh clone with an empty build folder, rebuilt release 1.0's database byte for byte (r13's md5 sums) and made the release 1.1 ECO on it: 48 flip-flops and 283 gates on existing nets, every start cell in place, proved equivalent to the new RTL's synthesis, routed with 0 router violations, setup +33.1 ps at SS and hold +10.1 ps at FF in both modes. `signoff run signoff/koel_dbf_eco.toml --release` on that database gave SIGNOFF PASS (30 groups, the record of run r17 matched). Run r17's `--record` run made that record and also passed; it read the shift-mode removal check from `rst_core_n` at 9.8 ps, under the flow's 10 ps margin, which the swap stage's shift-mode step (5248554) brought to 11.7 ps in r18. r18's clone started at 558aca0 and took 5248554 during release 1.0's route stage (the record says what differs). r18's `make signoff` stopped at its last own check, the wire-end check on its bad input: the check rejected release 1.0's database as it must, and the rule took that failure for its own (fixed in 6b1a59b). So make's two sign-off runs did not start. The ECO's configuration had already run with `--release` by hand on the finished database while make ran the own checks (above); the rule was rerun at 6b1a59b (passes), and release 1.0's configuration ran with `--release` by hand on r18's rebuild of its database (SIGNOFF PASS with `--release`, 29 groups).
 
 ## Targets and results
 
@@ -95,7 +95,7 @@ Closed in r17 and r18: the lane enable's specification and review rows L1 to L5,
 Version 1.0 is the database that run r13 built at commit 5c89757, tagged `v1.0`. Runs r16 and r18 rebuilt
 it from empty folders with the same md5 sums (`7_route.odb`, `7_2_eco.odb`, `6_final.odb`).
 `runs/r13_release.rst` records r13, and `runs/signoff.csv` holds its recorded figures beside release
-1.1's. In r18, release 1.0's configuration gave still running when this was written on the rebuilt database (r16: SIGNOFF PASS
+1.1's. In r18, release 1.0's configuration gave SIGNOFF PASS with `--release`, 29 groups on the rebuilt database (r16: SIGNOFF PASS
 with `--release`, 29 groups).
 
 ## RTL freeze
