@@ -2,9 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 52,000 cells with one beam engine; this is a ceiling of twice that,
-# because synthesis settings alone move the count by half.
-cells = 104000
+# Planned size: the specification's estimate of about 52,000 cells with one beam engine.
+cells = 52000
 
 [limits]
 ir_drop_pct = 3.0
