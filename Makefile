@@ -282,9 +282,10 @@ include mk/tree.mk mk/handoff.mk mk/eco.mk
 # checks and views (mk/eco.mk), and last the full sign-off run of each release, side by side. The
 # command runs last, so that the own checks' reports are in place when it is read. SIGNOFF_ARGS=--release
 # runs the release bars, which compare the figures with runs/signoff.csv, so --record must go in a
-# sign-off run of its own.
-signoff: scan-sim scan-sim-bad reset-x-final final-report tree-doc tree-doc-bad check-handoff check-handoff-bad \
-  route-report release11
+# sign-off run of its own. Under make -j2, release 1.1's stages, named first, run beside release 1.0's own
+# checks.
+signoff: release11 scan-sim scan-sim-bad reset-x-final final-report tree-doc tree-doc-bad check-handoff \
+  check-handoff-bad route-report
 	$(MAKE) --no-print-directory -j2 signoff-runs
 
 signoff-runs: signoff-run eco-signoff-run

@@ -12,7 +12,7 @@ tree-doc: $(TREE_DOC)
 
 # The page must not come out of a tree that lacks its quad level.
 tree-doc-bad:
-	@mkdir -p $(FINAL_CHECKS)
+	@mkdir -p $(FINAL_CHECKS) $(LOGS)
 	rm -f $(FINAL_CHECKS)/bad_tree_report.rst
 	! DOC_OUT=$(FINAL_CHECKS)/bad_tree_report.rst NETLIST=tests/cases/bad_tree_report.v TOP=bad_tree_report \
 	  SDC=tests/cases/bad_tree_report.sdc $(OPENROAD) scripts/tree_report.tcl 2>&1 | tee $(LOGS)/tree_doc_bad.log

@@ -43,7 +43,8 @@ defines=()
 if [ -n "$netlist" ]; then
   [ -f "$netlist" ] || fail "missing netlist $netlist"
   [ -z "$swap_from$engines" ] || fail "--swap and --engines apply to the RTL only"
-  tag="netlist_$(basename "$netlist" .v)"
+  # the folder of the netlist is in the tag, so that two variants' runs never share a work folder
+  tag="netlist_$(basename "$(dirname "$netlist")")_$(basename "$netlist" .v)"
   work="build/checks/reset_x/$tag"
   mkdir -p "$work"
   [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
