@@ -114,7 +114,7 @@ Third review
    * - F1
      - Gated registers never see an edge during a reset, so a written coefficient keeps its value through a core reset.
      - high
-     - Every clock gate's enable includes the domain's synchronous reset.
+     - The enables of the configuration and coefficient clock gates include the domain's synchronous reset; the other gated registers have no reset value.
      - ``reset_core``
    * - F2
      - A length write from 256 to 8 after 100 pilot samples saturates r and overflows the 24-bit gradient.

@@ -88,7 +88,8 @@ and in the acknowledge of a write. The host may start the next request in the cy
 Register-side addresses (``ID``, ``REG_STATUS``, ``LEARNED_SETS``, the weight window and every unmapped
 address outside 0x100 to 0x1FF) are acknowledged within 3 ``clk_reg`` cycles of the request. Core-side
 addresses (0x100 to 0x1FF) cross to the core and back and are acknowledged within 16 ``clk_reg`` cycles while
-the core is out of reset. While the core is in reset they wait, unacknowledged, until it leaves reset.
+the core is out of reset. Both bounds count from the first cycle in which ``reg_req`` is high to the cycle in
+which ``reg_ack`` is high. While the core is in reset they wait, unacknowledged, until it leaves reset.
 
 Register map
 ------------
@@ -113,7 +114,7 @@ Address      Register         Bits      Access Reset          Field
 \                             [2]       W1C    0              ``refused_active``: weight write to the active set refused
 \                             [3]       W1C    0              ``refused_pending``: weight write to the pending set refused
 0x002        ``LEARNED_SETS`` [5:0]     RO     0              active set as last learned
-\                             [13:8]    RO     0              pending set as last learned
+\                             [13:8]    RO     0              pending set as last learned, the last one written
 \                             [16]      RO     0              pending set valid as last learned
 0x800-0xBFF  weight window    [31:0]    WO                    one half of a weight word, address below
 ============ ================ ========= ====== ============== ==============================================
@@ -146,8 +147,8 @@ Address      Register              Bits      Access Reset          Field
 0x10B        ``TIMER_POSITION``    [11:0]    RO     0              position of the last counted sample in its symbol
 \                                  [21:16]   RO     0              its symbol index
 0x10C        ``SET_SWITCH``        [5:0]     RO     0              active set
-\                                  [13:8]    RW     0              pending set, a write requests a switch
-\                                  [16]      RO     0              pending set valid
+\                                  [13:8]    RW     0              pending set, the last one written; a write requests a switch
+\                                  [16]      RO     0              pending set valid, cleared by the switch
 0x110+k      ``COEFF`` lane k      [15:0]    RW     1024           cI, written from [11:0], read sign-extended
 \                                  [31:16]   RW     0              cQ, written from [27:16], read sign-extended
 0x120+2k     ``SNAP_I`` lane k     [31:0]    RO     0              snapshot I, 24 bits sign-extended
@@ -195,9 +196,12 @@ register side then copies the core's active set, pending set and pending flag, a
 access, into ``LEARNED_SETS``. The register side sees the core reset through a two-stage synchronizer of
 ``rst_core_n``, which shows the reset from the second or third ``clk_reg`` edge after the pin falls until the
 second or third edge after it rises. An access to ``SET_SWITCH`` teaches nothing if the synchronized copy shows
-the reset at any ``clk_reg`` edge from its request to its acknowledge. So an access requested during a core reset or
-in the first ``clk_reg`` cycle after ``rst_core_n`` rises teaches nothing, and one requested four or more
-cycles after the rise teaches. The core can only turn the pending set into the active one, and the register side refuses
+the reset at any ``clk_reg`` edge from the edge at which the register side passes the access to the core to its
+acknowledge. An access that follows another core-side access back to back is passed on only once that
+handshake has returned to idle. So an access requested during a core reset or in the first ``clk_reg`` cycle
+after ``rst_core_n`` rises teaches nothing when the port was idle before it, and may teach when it follows a
+core-side access back to back; whatever it teaches is the core's state after the reset. One requested four or
+more cycles after the rise teaches. The core can only turn the pending set into the active one, and the register side refuses
 both, so its knowledge stays safe between accesses. After a switch the old active set stays refused until
 the host accesses ``SET_SWITCH`` again.
 
@@ -223,11 +227,12 @@ An override of lane k at edge W cancels every update of lane k that would commit
 block whose first sample was captured at or before W. An override of lane 0 cancels the updates of every lane 1
 to 7 by the same rule. An update cancelled by an override sets no stall bit.
 
-The default step shift is s = 9 (field 1). With block length 256 and lanes at amplitude 150, it converges to
-within 2 degrees and 2% of lane 0 in at most 58 blocks from every phase offset on a 15-degree grid except 180
-degrees, and in at most 94 blocks at 0.5 degrees from opposition (``model/convergence.py``). With lane 0 at full
-scale it converges from every grid offset in at most 265 blocks. A lane in exact opposition may stop near zero
-instead, and it then raises its ``stalled`` bit.
+The default step shift is s = 9 (field 1). With block length 256, lanes at amplitude 150 and lane 0 at 20
+degrees, it converges to within 2 degrees and 2% of lane 0 in at most 58 blocks from every phase offset on a
+15-degree grid except 180 degrees, and in at most 94 blocks at 0.5 degrees from opposition
+(``model/convergence.py``). With lane 0 at full scale it converges from every grid offset in at most 265
+blocks. A lane at or near opposition (seen at 0.5 degrees with lane 0 on an axis) may stop near zero instead,
+and it then raises its ``stalled`` bit.
 
 ``snapshot_request`` asks for the full 24-bit correlations of all eight lanes at a block end. The block end
 decided at E2 of a block's last sample serves a request written at any edge before that E2. It clears
@@ -249,12 +254,13 @@ The symbol that follows has index plus 1, or index 0 when index plus one is at o
 the long length and every other symbol the normal length. A length of 0 or 1 therefore makes every sample the
 last of a symbol, and a length written below the current position ends the symbol at the next sample. In the
 same way an anchor offset at or past the length makes the anchor sample the last of its symbol, and an anchor
-index at or past the period is followed by symbol 0. Writing 0 to ``timer_enable`` stops the
+index at or past the period is followed by symbol 0. An anchor sample that is the last of its symbol ends it
+like any other, so a pending set switches at its E2. Writing 0 to ``timer_enable`` stops the
 timer and clears ``timer_running``, and a later change to 1 arms it again.
 
 A write to the pending field makes that set pending, and a second write replaces it. The switch happens at
 the boundary after the last sample of a symbol, if the set was pending at that sample's E2. Then, at that
-edge, ``SET_SWITCH`` shows the new active set and no pending set. The weight registers are reloaded in the
+edge, ``SET_SWITCH`` shows the new active set with [16] cleared, and [13:8] keeps the set last written. The weight registers are reloaded in the
 gap that follows: the memories are read at E5 and E6 of the last sample, and the weight registers are loaded at
 E7, after the last sample's beam 3 has used the old set. The next accepted sample, four cycles later or more,
 uses the new set for every beam. If the timer is not running, a pending set stays pending.

@@ -242,7 +242,7 @@ Loop convergence
 ----------------
 
 ``model/convergence.py`` runs the reference model with lane 0 at amplitude 150 (212 LSB at the pilot peaks,
-about -8 dBFS), lanes 1 to 7 at gains between 0.91 and 1.08 of it, Gaussian noise of 4 LSB per component, L = 256 and
+about -8 dBFS) and 20 degrees, lanes 1 to 7 at gains between 0.91 and 1.08 of it, Gaussian noise of 4 LSB per component, L = 256 and
 windows of one block each. Each run puts lanes 1 to 7 at seven different phase offsets, so that every lane meets
 every offset of the 15-degree grid. A lane has converged when its corrected gain stays within 2 degrees and 2% of
 lane 0's from that block to the end of the run (160 blocks). The corrected gain is the coefficient times the mean
@@ -256,7 +256,7 @@ Case (s = 9)                           Lane cases         Converged            B
 ====================================== ================== ==================== ==================
 grid 0 to 345 degrees, except 180      161                161                  58
 180 degrees with noise                 7                  3 (4 stall, flagged) 90
-179.5 and 180.5 degrees                14                 14                   94
+179.5 and 180.5 degrees, lane 0 at 20   14                 14                   94
 exactly 180 degrees, no noise          7                  0 (7 stall, flagged) stall after 27
 full scale, grid 0 to 345 degrees      168                168                  265
 ====================================== ================== ==================== ==================
@@ -321,9 +321,12 @@ chain's last stage and ``test_mode``, placed beside that flip-flop and buffered 
 holds about 460 and shifts in 4.6 us at 100 MHz. In ``test_mode`` the reset synchronizers are bypassed, so the
 reset pins control the logic directly, and ``scan_en`` opens every clock gate.
 
-Clock gates (the kit's ICG behind the ``clock_gate`` wrapper) cut most of the idle toggling. The enable of every
-gate also includes the domain's synchronous reset, just as ``scan_en`` reaches every gate through its test
-enable, so the gated registers take their reset values during a reset.
+Clock gates (the kit's ICG behind the ``clock_gate`` wrapper) cut most of the idle toggling, and ``scan_en``
+reaches every gate through its test enable. The enables of the configuration and coefficient gates also include
+the domain's synchronous reset, so those registers take their reset values during a reset. The other gated
+registers (partial products, corrected samples, correlators, multiply and add stages, weight registers,
+estimator pipeline, adder tree and snapshot) have no reset value; the snapshot reads 0 after a reset through
+its own reset flag.
 
 ==================================== =====================================================
 Gated group                          Enabled when
@@ -331,7 +334,7 @@ Gated group                          Enabled when
 correlator accumulators              a pilot sample of a block is in E4
 estimator pipeline and staging       from E5 to E16 of a block end with the loop enabled
 beam multiplier and tree stages      a valid sample within the last 13 cycles
-snapshot, coefficient, config        their own write enables
+snapshot, coefficient, config        their own write enables; coefficient and config also the reset
 weight registers                     their load
 ==================================== =====================================================
 
@@ -371,9 +374,10 @@ east        none
 The ``sa_*`` and ``bm_*`` port registers lie up to 290 um apart and must still be clocked within 30 ps of
 their mean. ``clk_reg`` reaches the register side at the west end and the eight ``clk0`` pins along the north.
 
-Signals route on M2 to M7, with M1 for cell pins only. The power grid has M1 and M2 rails, M5 and M6 straps, a
-macro ring and grid on M4 and M5, and an M8 and M9 mesh carrying the block's supply pins on M9. M7 carries only
-the vias of the stack.
+Signals route on M2 to M7, with M1 for cell pins only. The power grid has M1 and M2 rails, M5 and M6 straps at
+a 5.4 um pitch, M7 straps 0.544 um wide at a 10.8 um pitch that carry M6 up to M8, and an M8 and M9 mesh
+carrying the block's supply pins on M9. Each weight macro's M4 stripes join the M5 straps that cross it, with
+no ring.
 
 Adder tree as built
 ~~~~~~~~~~~~~~~~~~~
@@ -670,12 +674,14 @@ latencies, cycles a beam set    13, 16 and 4                            see the 
 Known weaknesses
 ----------------
 
-A lane in exact opposition to lane 0 with no quadrature error decays toward zero instead of turning, because
-q keeps pointing along the real axis while the coefficient shrinks. The update finally rounds to zero, with
-the coefficient at a few LSB, and the lane stops. Its error stays large, so the stall flag is raised, and the
-host recovers the lane by overriding its coefficient (for example with its negative). With noise of 4 LSB at
-amplitude 150, four of seven lanes at exactly 180 degrees stopped this way, while every lane 0.5 degrees away
-converged. At large amplitudes the first update overshoots zero and the lane converges.
+A lane at or near opposition to lane 0 can decay toward zero instead of turning, because q keeps pointing
+along the real axis while the coefficient shrinks. The update finally rounds to zero, with the coefficient at a
+few LSB, and the lane stops. Its error stays large, so the stall flag is raised, and the host recovers the lane
+by overriding its coefficient (for example with its negative). With noise of 4 LSB at amplitude 150, four of
+seven lanes at exactly 180 degrees stopped this way. At 0.5 degrees from opposition, with six noise seeds and
+160 blocks (``run_loop`` in ``model/convergence.py``), 9 of 42 lane cases at 179.5 degrees and 3 of 42 at 180.5
+stopped this way with lane 0 at 0 degrees, and none with lane 0 at 10, 20 or 45 degrees. At large amplitudes
+the first update overshoots zero and the lane converges.
 
 The loop is not normalized, so its speed scales with the square of the lane amplitude. The default step is set
 for stability at full scale, and a lane at a quarter of the study's amplitude takes about sixteen times as many

@@ -151,8 +151,8 @@ mapped logic kept an unknown state. The register now resets synchronously.
 Known weaknesses
 ----------------
 
-- A lane in exact opposition to lane 0 with no quadrature error decays and stalls near zero. The stall
-  flag shows it and the host recovers it by override.
+- A lane at or near opposition to lane 0 (seen at 0.5 degrees with lane 0 on an axis) can decay and stall
+  near zero. The stall flag shows it and the host recovers it by override.
 - A lane near 90, 180 or 270 degrees at full scale overshoots into saturation and takes up to 265 blocks to
   settle (``model/convergence.py``).
 - A core-side write in flight when ``rst_reg_n`` falls takes effect once or not at all.

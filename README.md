@@ -57,7 +57,7 @@ the SRAMs, their power and the drop) is an estimate.
 
 Release 1.1 is the database of run r18, from commit 5248554. It adds `LANE_ENABLE` (0x105): a pending
 mask that the host writes and an active mask that takes it at a symbol boundary with the set switch, or
-at the next sample while the symbol timer is stopped. A disabled lane adds nothing to any beam, its mask
+at the next sample while the symbol timer is not running (stopped or armed). A disabled lane adds nothing to any beam, its mask
 travels with its sample, the loop latches the mask at a block's last sample, and a lane switched on
 counts as an override of that lane. The rules are in the ports and registers document (lane enable) and
 the specification's release 1.1 section.
