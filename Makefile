@@ -32,6 +32,8 @@ VIEWS := views/sram_1w1r_64x64.lef $(foreach corner,ss tt ff,views/sram_1w1r_64x
 FUNC_SDC := flow/constraints/func.sdc
 SHIFT_SDC := flow/constraints/shift.sdc
 
+# ORFS runs with -j1: under make -j2 its synthesis recipe, which makes several files, ran twice at once into
+# one folder (run r19).
 # The platform overwrites DONT_USE_CELLS, so the full list goes on ORFS's command line. DFFHQx4 has
 # no scan twin, so flops map to DFFHQN and are swapped for SDFH after the floorplan. ICG* only bars
 # the mapper: the clock gates that the RTL instantiates stay in the netlist. RVT is loaded only for
@@ -39,7 +41,7 @@ SHIFT_SDC := flow/constraints/shift.sdc
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 ORFS_WORK := $(abspath $(BUILD)/orfs)
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/koel_dbf/base
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(ORFS_WORK) RTL_FILES="$(RTL_FILES)" N_ENGINES=$(N_ENGINES) NUM_CORES=$(THREADS) \
   SDC_FILE=$(abspath $(FUNC_SDC)) \
   DONT_USE_CELLS="$(DONT_USE_CELLS)"

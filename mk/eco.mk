@@ -64,6 +64,7 @@ wire-stubs-check: $(BUILD)/6_final.odb
 	grep -q "wire_stubs_check: PASS" $(LOGS)/wire_stubs_check.log
 
 wire-stubs-check-bad: $(BASE_BUILD)/6_final.odb
+	@mkdir -p $(LOGS)
 	! ODB_IN=$< WORK=$(FINAL_CHECKS)/wire_stubs_bad openroad -no_init -exit scripts/wire_stubs_check.tcl 2>&1 \
 	  | tee $(LOGS)/wire_stubs_check_bad.log
 	grep -q "wire_stubs_check: FAIL 4 degenerate wire ends" $(LOGS)/wire_stubs_check_bad.log

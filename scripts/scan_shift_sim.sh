@@ -107,7 +107,8 @@ missing=$(grep -o '^ *[A-Za-z0-9_]*_ASAP7_75t_[A-Z]*\b' "$work/netlist.v" | sort
 
 # build and run
 start=$(date +%s)
-verilator --binary --timing -j "$threads" --build-jobs "$threads" -Wno-fatal -Wno-lint -Wno-style \
+# Verilator's own build takes the thread count, not the job slots of a make that runs this script.
+env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL verilator --binary --timing -j "$threads" --build-jobs "$threads" -Wno-fatal -Wno-lint -Wno-style \
   -Wno-UNOPTFLAT -Wno-MULTIDRIVEN --top-module scan_shift_tb -Mdir "$work/obj" \
   "$project_dir/tb/scan_shift_tb.v" "$work/netlist.v" "$work/cells.v" "$project_dir/views/sram_1w1r_64x64.v" \
   > "$work/verilator.log" 2>&1 || fail "verilator failed, see $work/verilator.log"
