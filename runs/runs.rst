@@ -28,10 +28,11 @@ r15  54830e5   1            ECO         -46.3     n/m      -3.8  0        n/m   
 r16  746acc1   1            GDS         0 (+33.0) 0        +9.2  0        fail  release 1.1 (19,582 DRC markers, patches dropped); see record
 r17  f407645   1            GDS         0 (+32.9) 0        +9.8  0        0     release 1.1 ECO on r16's folder; --record PASS; shift removal 9.8
 r18  5248554   1            GDS         0 (+33.1) 0        +10.1 0        0     release 1.1 from an empty folder; ECO --release PASS
+r19  8d991d7   1            GDS         0 (+32.6) 0        +10.1 0        0     both releases by make signoff --release, resumed once; PASS
 ==== ========= ============ =========== ========= ======== ===== ======== ===== ========================
 
 n/m: not measured at that stage. Records: ``r01_engines.rst``, ``r02_scan_enable.rst``, ``r03_one_engine.rst``, ``r04_lvt.rst``, ``r05_clock_tree.rst``,
 ``r06_clock_tree.rst``, ``r07_register_names.rst``, ``r08_first_signoff.rst``, ``r09_signoff.rst``, ``r10_route_check.rst``,
-``r11_signoff.rst``, ``r13_release.rst`` (r12 to r14), ``r16_release11.rst`` (r15 and r16), ``r18_release11.rst`` (r17 and r18). From r08 on, WNS, hold
+``r11_signoff.rst``, ``r13_release.rst`` (r12 to r14), ``r16_release11.rst`` (r15 and r16), ``r18_release11.rst`` (r17 and r18), ``r19_release.rst``. From r08 on, WNS, hold
 and DRC are sign-off's (hold at FF, DRC markers of rules that stock blocks do not break); r10's come from
 sign-off's layout groups alone (``--only``) on the routed database with fill, before the ECO stage.

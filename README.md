@@ -8,18 +8,18 @@ in eight 64x64 two-clock SRAMs, written from a register port on its own 200 MHz 
 hardened flat in ASAP7 as `koel_dbf`, for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C). Release 1.1
 adds a lane enable (`LANE_ENABLE` at 0x105), made as a functional ECO on release 1.0's routed database.
 
-![koel_dbf release 1.1, run r18, with the ECO's cells in green](runs/r18_patch.png)
+![koel_dbf release 1.1, run r19, with the ECO's cells in green](runs/r19_patch.png)
 
-Release 1.1 (run r18): a die of 298.08 x 79.92 um, lanes 0 to 7 from west to east with their SRAMs along
+Release 1.1 (run r19): a die of 298.08 x 79.92 um, lanes 0 to 7 from west to east with their SRAMs along
 the north edge, the adder tree and the loop in the middle. The 331 cells of the ECO are drawn in green;
 every cell of release 1.0 is where release 1.0 put it.
 
-**Status: release 1.0 and release 1.1 are signed off (SIGNOFF PASS with `--release`); the single clean `make signoff` run for release 1.1 is still open.** Run r18, a `make signoff` on a fresh clone with an empty build folder, rebuilt release 1.0's database byte for byte (r13's md5 sums) and made the release 1.1 ECO on it: 48 flip-flops and 283 gates on existing nets, every start cell in place, proved equivalent to the new RTL's synthesis, routed with 0 router violations, setup +33.1 ps at SS and hold +10.1 ps at FF in both modes. `signoff run signoff/koel_dbf_eco.toml --release` on that database gave SIGNOFF PASS (30 groups, the record of run r17 matched). Run r17's `--record` run made that record and also passed; it read the shift-mode removal check from `rst_core_n` at 9.8 ps, under the flow's 10 ps margin, which the swap stage's shift-mode step (5248554) brought to 11.7 ps in r18. r18's clone started at 558aca0 and took 5248554 during release 1.0's route stage (the record says what differs). r18's `make signoff` stopped at its last own check, the wire-end check on its bad input: the check rejected release 1.0's database as it must, and the rule took that failure for its own (fixed in 6b1a59b). So make's two sign-off runs did not start. The ECO's configuration had already run with `--release` by hand on the finished database while make ran the own checks (above); the rule was rerun at 6b1a59b (passes), and release 1.0's configuration ran with `--release` by hand on r18's rebuild of its database (SIGNOFF PASS with `--release`, 29 groups).
+**Status: release 1.0 and release 1.1 are signed off: SIGNOFF PASS with `--release` from make's own sign-off runs in run r19 (commit 8d991d7), under the specification's planned size of about 52,000 cells.** r19 ran `make -j2 signoff THREADS=12 SIGNOFF_ARGS=--release` on a fresh clone with an empty build folder. It stopped once on a rule race under `-j2` (fixed in 8d991d7) after release 1.0 and its own checks were done, and was resumed in the same folder; no release 1.0 stage reran. So it is one make from empty resumed once, not a single uninterrupted run (`runs/r19_release.rst`). Release 1.0's figures equal run r13's record. Release 1.1: setup +32.6 ps at SS, hold +10.05 ps at FF in both modes, 331 cells added and 5,356 nets rerouted.
 
 ## Targets and results
 
 Release 1.0's figures are from run r13 (`runs/r13_release.rst`), one `make signoff` on a fresh clone of
-commit 5c89757 with an empty build folder. Release 1.1's are from run r18 (`runs/r18_release11.rst`): a
+commit 5c89757 with an empty build folder. Release 1.1's are from run r18 (`runs/r18_release11.rst`), with run r19's (`runs/r19_release.rst`, 8d991d7) beside them where named: a
 `make signoff` on a fresh clone with an empty build folder, which rebuilt release 1.0's database byte for
 byte and made the ECO on it at commit 5248554 (the clone started at 558aca0; the record says what the pull
 changed), and `signoff run signoff/koel_dbf_eco.toml --release` by hand on its database. Slack is sign-off's, on
@@ -27,14 +27,14 @@ its own extraction.
 
 | Target | Specification | Release 1.0 (5c89757, r13) | Release 1.1 (5248554, r18) | State |
 |---|---|---|---|---|
-| clk_core at SS, setup | 1.0 ns, 30 ps uncertainty, 5% OCV | +34.3 ps | +33.1 ps at SS, after 43 SLVT swaps (routed: -34.7 ps) | met |
-| Hold at SS, TT and FF | 8 ps uncertainty | +10.6 ps at FF, +18.7 ps at TT, +24.9 ps at SS | +10.1 ps at FF, +16.6 ps at TT, +24.0 ps at SS, in both modes | met |
+| clk_core at SS, setup | 1.0 ns, 30 ps uncertainty, 5% OCV | +34.3 ps (r13 and r19) | +33.1 ps at SS, after 43 SLVT swaps (routed: -34.7 ps); r19: +32.6 ps after 46 swaps | met |
+| Hold at SS, TT and FF | 8 ps uncertainty | +10.6 ps at FF (r13 and r19), +18.7 ps at TT, +24.9 ps at SS | +10.1 ps at FF, +16.6 ps at TT, +24.0 ps at SS, in both modes; r19: +10.05 ps at FF, shift removal +10.6 ps | met |
 | Hold margin of the flow | 10 ps at FF | +10.5 ps in the ECO stage | +10.1 ps in sign-off, functional and shift mode (the ECO stage's own: +10.1 ps functional, +13.8 ps shift) | met |
 | Scan shift mode | 100 MHz, both clocks | 17 chains, setup +6.49 ns at SS; shift simulation passes every chain, fails chain 5 broken | setup +6.43 ns at SS, removal from `rst_core_n` +11.7 ps at FF; shift simulation passes every chain of the patched netlist and fails chain 5 broken | met |
 | Datapath latency | at most 14 cycles | 13 cycles | 13 cycles | met |
 | Loop latency | at most 21 cycles | 16 cycles | 16 cycles | met |
 | Throughput | four beams every four cycles | 4 cycles per beam set | 4 cycles per beam set | met |
-| Cells | about 52,000, at most 104,000 | 60,578 in sign-off's count, 67,622 placed | 61,779 in sign-off's count, 67,953 placed; 66,339 after synthesis | met |
+| Cells | about 52,000 (estimate); sign-off's size check allows 1.5 times that, 78,000 after synthesis | 65,237 after synthesis (size check passes, r19) | 66,339 after synthesis (size check passes, r19) | met |
 | Outline | die area at most 23,823 um2 (goal) | 298.08 x 79.92 um, 23,823 um2 | unchanged, 23,823 um2 | met |
 | ECO size | goals from the patch plan, set before the route: at most 331 cells added, 7,000 nets rerouted | | 331 cells added, 0 removed, 43 resized, 0 moved; 5,377 nets rerouted | met |
 | Frozen start | pins, their order, the outline and every start cell's place | | 0 changes to pins, pin order, outline and placement (`frozen` passes) | met |
@@ -55,7 +55,7 @@ the SRAMs, their power and the drop) is an estimate.
 
 ## Release 1.1
 
-Release 1.1 is the database of run r18, from commit 5248554. It adds `LANE_ENABLE` (0x105): a pending
+Release 1.1 is the database of run r19, from commit 8d991d7 (r18's, from 5248554, also signed off). It adds `LANE_ENABLE` (0x105): a pending
 mask that the host writes and an active mask that takes it at a symbol boundary with the set switch, or
 at the next sample while the symbol timer is not running (stopped or armed). A disabled lane adds nothing to any beam, its mask
 travels with its sample, the loop latches the mask at a block's last sample, and a lane switched on
@@ -109,12 +109,16 @@ um2) and a core of 293.76 x 75.60 um (22,208 um2) at (2.16, 2.16).
 
 `signoff/pending` is empty. Open or thin:
 
-- r18 is not the clean single `make signoff` that release 1.1 asks for: its clone took commit 5248554
-  during the run, it stopped at its last own check on a rule bug (6b1a59b), and both sign-off runs were
-  started by hand. One `make signoff` from an empty folder at 6b1a59b or later is still to run.
-- r18's ECO route did not repeat r17's byte for byte (violation counts per pass, swaps and slack differ
-  by a few ps); the patched copy's netlist differs only in the build folder's path in its `src`
-  attributes, and whether that is the cause was not measured. Release 1.0's stages repeat.
+- r19 is one `make signoff` from an empty folder, resumed once after a rule fix (8d991d7); a single
+  uninterrupted run at 8d991d7 or later has not been made.
+- The ECO's route does not repeat between runs (r17, r18 and r19 differ in the router's passes, swaps and
+  a few ps of slack). Cause found in r19: `eco/lane_enable.tcl` sorts two lists of object handles (the 16
+  loads of each new select net, and the nets to reroute), which follow memory addresses. Sorted by name,
+  the database before detailed routing came out the same in two folders; that change is not committed,
+  because it changes release 1.1's route and needs a new route and sign-off. `flow/eco.tcl` has the same
+  sort of nets, and release 1.0 has repeated byte for byte so far.
+- Under `make -j2`, r19 met two rule races (fixed) and ORFS's synthesis running twice at once (now
+  `-j1`); other races may remain, so plain `make signoff` is the safe form.
 - The ECO stage's fallback, a full route from the guides, has not run at full size (r17 and r18 routed on
   the first try, with the clock rules taken off).
 - The shift-mode removal check from `rst_core_n` moved with sign-off's pick of the port budget's reference
